@@ -159,9 +159,9 @@ A frame is an image of C channels (1, 2, 4, 8 or 16), W pixels wide and H pixels
      - one row of patches: W/P patches left to right, each patch P x P pixels in row-major order, each pixel C samples, channel fastest
      - H/P
 
-Every row starts at sample 0 of a new beat. A row takes ceil(S/32) beats, where S is its number of samples, and the unused samples of its last beat must be zero. They are quantized like any sample and packed with the row. In patch order W and H must be multiples of P. A frame therefore has ceil(S/32) x R beats, where R is the number of rows per frame.
+Every row starts at sample 0 of a new beat. A row takes ceil(S/32) beats, where S is its number of samples, and the unused samples of its last beat must be zero. They are quantized like any sample and packed with the row. W and H must not be zero, and in patch order they must be multiples of P. A frame therefore has ceil(S/32) x R beats, where R is the number of rows per frame.
 
-``s_axis_tuser[0]`` marks the first beat of a frame and ``s_axis_tuser[1]`` the first beat of every row, including the first row. The row start flag is checked against the geometry registers and never changes the packing. A beat whose row start flag differs from the geometry (set where the beat is not the first of a row, or clear where it is) increments ``ROW_ERRORS`` and sets ``STATUS.row_error``.
+``s_axis_tuser[0]`` marks the first beat of a frame and ``s_axis_tuser[1]`` the first beat of every row, including the first row. The row start flag is checked against the geometry registers and never changes the packing. A beat of an open frame whose row start flag differs from the geometry (set where the beat is not the first of a row, or clear where it is) increments ``ROW_ERRORS`` and sets ``STATUS.row_error``. The frame start beat is the first beat of row 0. Discarded beats are not checked.
 
 In interleaved and patch order, sample i of a beat belongs to channel i mod C. In planar order every sample of a beat belongs to the plane of its row (row index divided by H).
 
@@ -170,9 +170,9 @@ Frame delimiting
 
 After reset and after ``CONTROL.enable`` is set, the block waits for a frame start. Beats that arrive while no frame is open are accepted and discarded. They increment ``DROPPED_BEATS`` and set ``STATUS.dropped``. A beat with the frame start flag opens a frame. The frame ends after its last beat (the last beat of its last row), and beats after it are discarded until the next frame start.
 
-A frame start that arrives before the open frame's last beat ends that frame early. Its open block closes as if the frame had ended, with ``operand_frame_end`` on its last operand beat, and ``STATUS.frame_short`` is set. The new frame then opens a new block before its first beat is placed.
+A frame start that arrives before the open frame's last beat ends that frame early and sets ``STATUS.frame_short``. If a block is open, it closes as if the frame had ended, with ``operand_frame_end`` on its last operand beat. If the frame's last block has just closed after its 128th beat, only the flag is set. The new frame then opens a new block before its first beat is placed.
 
-Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Beats already accepted are processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once every accepted beat has been written to the banks and no block is open. Beats after a new ``CONTROL.enable`` are discarded until a frame start.
+Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Beats already accepted are processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once every accepted beat has been written to the banks and no block is open. Beats after ``CONTROL.enable`` is set again are discarded until a frame start. Writing 1 to ``CONTROL.enable`` while it is set changes nothing.
 
 Quantization
 ------------
@@ -193,7 +193,7 @@ The product is exact. clamp() limits it to the range from -(1024 - 2^-12) to +(1
    * - 1 (E4M3)
      - round to the nearest E4M3 value (bias 7, subnormals kept, smallest step 2^-9), saturate the magnitude to 448. A non-zero sum whose magnitude rounds to zero gives a zero with the sign of the sum (0x80 when negative). A zero sum gives 0x00. The code 0x7F or 0xFF (NaN) is never produced by a finite sum.
 
-Special operands are handled as follows. A BF16 subnormal (exponent field 0) counts as zero, whatever its sign. An infinity times a non-zero operand is clamped like any large product. A NaN operand, or an infinity times zero, gives the NaN result: 0x00 in INT8 and 0x7F in E4M3, whatever the zero point.
+Special operands are handled as follows. A BF16 subnormal (exponent field 0) counts as zero, whatever its sign. An infinity times a non-zero operand is clamped like any large product. A NaN operand, or an infinity times zero (a subnormal included), gives the NaN result: 0x00 in INT8 and 0x7F in E4M3, whatever the zero point.
 
 Packing
 -------
@@ -216,7 +216,7 @@ Each descriptor entry gives, for each output word k, a byte mask and a 9-bit wor
 
 and only its bytes whose mask bits are set are written. A word whose mask is zero writes nothing. group_base, inner and a group beat count are zero when a block opens. After every beat, inner advances by the step of the beat's entry (mod 512). When ``GROUP.beats`` is not zero, every ``GROUP.beats`` beats of the block set inner to zero and advance group_base by ``GROUP.step`` (mod 512).
 
-The entry for a beat is ``PROGRAM.start`` + (n mod ``PROGRAM.length``), where n counts the beats of the frame from zero. An entry index at or above the number of entries reads as all zeros (every switch straight, nothing written).
+The entry for a beat is ``PROGRAM.start`` + (n mod L), where n counts the beats of the frame from zero and L is the length field plus one. The sum is not wrapped, so it runs from 0 to 14. An entry index at or above the number of entries reads as all zeros (every switch straight, nothing written, step 0).
 
 Within a block, writes to one byte land in stream order, and within one beat in word order, so the last write of a byte gives its content.
 
@@ -225,11 +225,11 @@ Blocks
 
 A block opens at the first placed beat of a frame, and at the beat after a block closes within the same frame. It closes after its 128th beat, after the frame's last beat, at an early frame start, or when ``CONTROL.enable`` is cleared with the block open.
 
-The reader sends each closed block as the tile rows 0 to T, where T is the highest row written in the block (0 when none was written), two operand beats per row. Operand beat 0 of a row carries word columns 0 to 3 and beat 1 carries word columns 4 to 7, word column c in bytes 8c to 8c+7 of the beat's 32 bytes (counted from the first column of the beat). A row of the block that no word wrote reads as zeros. Bytes of a written row that no word of this block wrote return whatever the bank held at that place. Those bytes are undefined after power-up and are not cleared by reset.
+Blocks are placed in the two halves of the banks alternately, and the first block after a core reset goes to half 0. The reader sends each closed block as the tile rows 0 to T, where T is the highest row written in the block (0 when none was written), two operand beats per row. Operand beat 0 of a row carries word columns 0 to 3 and beat 1 carries word columns 4 to 7, word column c in bytes 8c to 8c+7 of the beat's 32 bytes (counted from the first column of the beat). A row of the block that no word wrote reads as zeros. Bytes of a written row that no word of this block wrote return whatever the same half held at that place, which is the content left by earlier blocks in that half. Those bytes are undefined after power-up and are not cleared by reset.
 
 ``operand_last`` is high on the second beat of row T. ``operand_frame_end`` is high on that beat too when the block was closed by the frame's last beat, by an early frame start or by clearing ``CONTROL.enable``. Blocks are sent in the order in which they closed.
 
-Each block's write to a bank row waits until the reader has taken that row of the block that the same half held before, so a block is never overwritten before it has been read. A block whose reader is held by ``operand_ready`` stops the stream port once the writer reaches such a row.
+Each block's write to a bank row waits until the reader has taken that row of the block that the same half held before, so a block is never overwritten before it has been read. A block also places no word until the block before it in the same half has been handed to the reader. That handover takes place once that block has closed, every queued word of it has been written, and the reader has sent the block before it in the same half. A block whose reader is held by ``operand_ready`` stops the stream port once the writer reaches such a row or such a block.
 
 Operand port
 ------------
@@ -264,19 +264,19 @@ Resets
      - What it clears
      - What it keeps
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles
+     - 8 ``clk_core`` cycles and 2 ``clk_reg`` cycles
      - every pipeline stage, the conflict queue, the row flags, the reader, the operand buffer, ``CONTROL``, ``STATUS``, the frame registers and the counters
      - the scale and descriptor tables, the bank contents, and an acknowledge already raised to the register port
    * - ``rst_reg_n``
-     - 4 ``clk_reg`` cycles
+     - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
      - the register port's request, ``reg_ack``, ``reg_rdata`` and ``reg_error``
      - everything in the ``clk_core`` domain
 
-While ``rst_core_n`` holds the core in reset, ``s_axis_tready`` and ``operand_valid`` are low and no register access starts. A register access whose acknowledge the core had already raised keeps that acknowledge, its read data and its error until the request falls, so it completes once with its own data. An access whose request reached the core during its reset is performed after the reset ends. A write performed just before a core reset is cleared by that reset if it targets a register that the reset clears.
+While ``rst_core_n`` holds the core in reset, ``s_axis_tready`` and ``operand_valid`` are low and no register access starts. Between the pin falling and the core entering reset, both ports keep working. A stream beat accepted in those cycles is lost with the rest of the pipeline, and an operand beat taken in them is a valid beat of its block. A register access whose acknowledge the core had already raised keeps that acknowledge, its read data and its error until the request falls, so it completes once with its own data. An access whose request reached the core during its reset is performed after the reset ends. A write performed just before a core reset is cleared by that reset if it targets a register that the reset clears.
 
-While ``rst_reg_n`` holds the register port in reset, ``reg_ack`` is low and requests are ignored. An access in flight when ``rst_reg_n`` asserts has been performed once or not at all, and the initiator must repeat it. After ``rst_reg_n`` releases, a request raised in the first cycle is taken and completes normally once the core has finished the interrupted handshake.
+While ``rst_reg_n`` holds the register port in reset, ``reg_ack`` is low and requests are ignored. Its minimum in ``clk_core`` cycles lets the core see the request of an interrupted access fall before the port can take a new one. A shorter pulse with a fast ``clk_reg`` can pair a new request with the old acknowledge. An access in flight when ``rst_reg_n`` asserts has been performed once or not at all, and the initiator must repeat it. After ``rst_reg_n`` releases, a request raised in the first cycle is taken and completes normally once the core has finished the interrupted handshake.
 
-After either reset ends, ``s_axis_tready`` may be high in the first cycle, and beats are discarded until a frame start because ``CONTROL.enable`` is clear. Tables keep their contents through both resets, and are undefined after power-up until written.
+After a core reset ``CONTROL.enable`` is clear, so ``s_axis_tready`` stays low until software sets it, and beats are then discarded until a frame start. A register port reset alone leaves the stream and operand ports running. Tables keep their contents through both resets, and are undefined after power-up until written.
 
 Registers
 ~~~~~~~~~
@@ -355,7 +355,7 @@ Addresses count 32-bit words. Bits not listed read as zero and are ignored on wr
      - ``STALL_CYCLES``
      - RO
      - 0
-     - cycles in which an accepted beat was held in the pipeline by a bank conflict or an unread row
+     - cycles in which an accepted beat was held in the pipeline by a bank conflict, an unread row or a half not yet handed to the reader
    * - 0x0100 + k
      - ``SCALE[k]``
      - RW, table
@@ -410,6 +410,8 @@ Where requests meet
      - The beat waits and the stream port stops. Whether it waits depends only on the queue's contents at the start of the cycle.
    * - A beat and an unread row of the previous block in the same half
      - The beat waits, and none of its words is written or queued, until the reader has taken that row.
+   * - A block's first beat and a half not yet handed to the reader
+     - The beat waits, and none of its words is written or queued, until the half's previous block has been handed over.
    * - A read and a write to one half
      - Never at one row. A row is written only after the reader has taken it, and read only after its block has closed and every queued word of the block has been written.
    * - Frame start and an open block

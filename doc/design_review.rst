@@ -1,0 +1,151 @@
+Rebun-TLP design review
+=======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. Rows R01 to R13 are their findings, R14 to R18 are cases filed against the specification, and R19 onwards were found while the reference model was written against the interface specification. Every fix below is in the Rebun-TLP implementation plan or the Rebun-TLP interface specification.
+
+Bench runs are named as in the testbench, model checks as printed by ``model/check_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R01
+     - A block closed on a tile-row pointer never closes for P = 32, C = 4 (channel k in rows 16k + b/8), and beat 128 wraps onto unread data. P = 16, C = 4 needs a pointer jump that no table of 4 to 8 entries holds.
+     - high
+     - A block packs 128 beats or ends at the frame's last beat. Words are placed at group_base + inner + offset with a step per entry and a frame-level group.
+     - model checks "exactly once patch_p16_c4" and "exactly once patch_p32_c4" (and every other reference program), bench run workload
+   * - R02
+     - Planar 224 x 224 rows are seven beats (3.5 tile rows). Restarting the program at each row start makes row 1 overwrite the last 32 samples of row 0.
+     - high
+     - The entry follows the beat index in the frame, only a frame start re-phases, and row starts are only checked and counted.
+     - model check "planar 224 x 224 C = 4 packing", bench run planar
+   * - R03
+     - With the address registered at the SRAM, issue to credit return is five cycles, so four credits give 0.8 beats per cycle, and the writer's stall on unread rows drags every order to 0.8.
+     - medium
+     - The operand buffer holds the loop length plus one, six entries.
+     - bench runs workload and backpressure (``operand_ready`` held high, one beat per cycle)
+   * - R04
+     - Releasing a half as a whole through registered flags costs three cycles every second block (0.988 beats per cycle).
+     - medium
+     - Rows are released one by one through per-row flags, and the writer stalls only on a row still unread.
+     - bench run interleaved (C = 16, four blocks or more with no stall cycle)
+   * - R05
+     - With ``operand_ready`` low, eight beats sit frozen in S1 to A. Clearing enable and writing a table then changes beats already inside.
+     - high
+     - Disable drains the beats in flight and closes the open block, then sets the registered idle flag. Table and frame writes are refused unless enable is clear and idle is set.
+     - bench run control, model check "register map, refused writes and write-1-to-clear"
+   * - R06
+     - A core reset one cycle after the acknowledge rises withdraws it within 1.04 ns. The ``clk_reg`` synchronizer then misses it (the access repeats) or sees cleared read data.
+     - high
+     - Under core reset no access starts, and a raised acknowledge keeps its level, data and error until the synchronized request falls.
+     - bench runs reset_core and regport
+   * - R07
+     - With the operand buffer full and ``operand_ready`` low its gate is closed, so a synchronous reset never clears it and ``operand_valid`` stays high. A reset late in the cycle leaves ``s_axis_tready`` high for that cycle and the beat is lost.
+     - high
+     - The synchronized reset forces every clock gate open, and gates ``s_axis_tready`` and ``operand_valid`` after their flops.
+     - bench runs reset_core, reset_reg and reset_both under full backpressure
+   * - R08
+     - Back-to-back 48 x 48 frames in patch order (P = 16, C = 4) read out as full blocks run at 0.75 beats per cycle, 80 x 80 at 0.89.
+     - medium
+     - A block ends after its highest written row, with ``operand_last`` and ``operand_frame_end`` on that row's second beat.
+     - bench run workload (frames ending in a partial block), model check "short block reads skipped rows as zero"
+   * - R09
+     - E4M3 with x = 600, s = 1, z = -128 needs 472. Ten signed integer bits clamp it to 384 or wrap it to -448.
+     - medium
+     - Sign and 11 integer bits, with the product clamped into that range before the zero point is added.
+     - model checks "quantizer e4m3 600 * 1 - 128 saturates to 448" and the other saturation cases, bench run quantizer
+   * - R10
+     - The SRAM Liberty charges 1.345 pJ per clock edge (5.2 mW per SRAM ungated), and the sign-off macro power is added on top, so a fixed 3 mW setting takes each SRAM at 8.2 mW.
+     - high
+     - Bank clocks are gated by their read and write enables, the macro power setting is chosen so each SRAM totals at least 3 mW in the workload, and a script checks each instance.
+     - sign-off power and IR drop checks, per-instance SRAM power script
+   * - R11
+     - At the kit's SS delays the stall loop is about 830 ps. As first drawn the stall also gated the bank grants, reaching the farthest write registers at about 910 ps.
+     - medium
+     - A held beat's winning words are still written, so the stall leaves the grants alone, and the stall is built from registered bank vectors.
+     - placed timing at SS against 1.000 ns, stall paths listed
+   * - R12
+     - A clock trunk on M4 and M5 with gates driving about 120 flops each gives about 385 ps of insertion, and the tree is frozen for the ECO.
+     - high
+     - Trunk and top two levels on M6 and M7 with LVT BUFx12f, no gate over one lane slice, 270 ps to the last branch, port registers within 50 ps of the mean.
+     - insertion and skew script at every corner on the base and the ECO layouts
+   * - R13
+     - One descriptor entry is about 330 cells, not 750, so 4 to 8 entries move the count by about 1,300 cells.
+     - medium
+     - The plan gives the step per entry, and a larger miss corrects the planned size.
+     - cell count of the first synthesis and the chosen ``DESCRIPTOR_ENTRIES``
+   * - R14
+     - One written flag per row cannot tell the block being read from the next block in that half. A P = 16, C = 4 block stopped after one beat has rows 0, 4, 8 and 12. The reader takes rows 0 to 2 and runs out of credit, later blocks refill half 0, and a skipped row of the old block reads the new block's data.
+     - high
+     - At handover the half's flags and top row move into a reader copy, on which the writer stalls. Handover waits until that copy is empty, and the half's next block waits for the handover.
+     - bench run backpressure, model check "short block reads skipped rows as zero"
+   * - R15
+     - A beat stalled on an unread row still writes that row, because a held beat's winning words are written.
+     - high
+     - A registered row-busy bit for the beat in X, refreshed every cycle, blocks its grants and its queue entry. Holds for a full queue leave the grants ungated.
+     - bench runs backpressure and conflicts
+   * - R16
+     - An asynchronous reset assertion reaches synchronous logic, clock gates and running neighbours near a clock edge.
+     - high
+     - Assertion and release both pass plain synchronizer flops, which drive port gating, clock gates and logic. Their latency is part of the minimum reset length.
+     - bench runs reset_core, reset_reg and reset_both at the minimum length and at every phase
+   * - R17
+     - After a reset or disable in mid-frame, the next complete frame can be packed at the wrong place.
+     - high
+     - After reset or enable, beats are discarded until a frame start. Every frame start closes any open block and opens a new one.
+     - bench run control, model checks "beats before a frame start are discarded" and "after enable the next frame starts at word 0"
+   * - R18
+     - Packing is undefined for rows that do not fill whole beats.
+     - medium
+     - Every row starts at lane 0 and its last beat is zero-filled. Plane changes and the frame's last beat are counted from that, and in patch order a row is one row of patches.
+     - bench run planar, model check "rows shorter than a beat start at lane 0 and pad with quantized zeros"
+   * - R19
+     - The entry index start + (n mod L) runs to 14, but the descriptor read ports take a 3-bit index. With start 5 and length 4 on an 8-entry table, index 8 wraps to entry 0 and writes where the specification writes nothing.
+     - medium
+     - The specification states that the sum is not wrapped. The order front must carry the carry bit and force an all-zero entry for any index at or above the table size.
+     - model check "entry index past the table writes nothing and does not wrap", bench run control
+   * - R20
+     - The specification returned earlier bank content for unwritten bytes of a written row without saying which half a block uses, so the outcome could not be predicted.
+     - medium
+     - Blocks alternate between the halves, the first after a core reset in half 0.
+     - model check "unwritten bytes of a written row keep the earlier block", bench run backpressure
+   * - R21
+     - The specification let ``s_axis_tready`` be high in the first cycle after either reset, although enable is then clear and clearing enable lowers ``s_axis_tready``.
+     - medium
+     - After a core reset ``s_axis_tready`` stays low until enable is set. A register port reset alone leaves the stream and operand ports running.
+     - bench runs reset_core and reset_reg
+   * - R22
+     - With assertion synchronized, beats are still accepted for two to three cycles after ``rst_core_n`` falls, and the specification did not say what becomes of them.
+     - low
+     - The specification states that a beat accepted in those cycles is lost, and that an operand beat taken in them is valid.
+     - bench run reset_core
+   * - R23
+     - A frame start that arrives right after a frame's block closed at its 128th beat ends the frame early with no block open. Whether ``STATUS.frame_short`` is set was not stated.
+     - low
+     - The flag is set whenever a frame start ends an open frame, with or without an open block.
+     - bench run control, model check "early frame start sets frame_short"
+   * - R24
+     - The row start check was not defined for discarded beats, which have no place in the geometry.
+     - low
+     - Only beats of an open frame are checked.
+     - bench run control, model check "row start flag is checked against the geometry"
+   * - R25
+     - A geometry with W or H of zero gives a frame of no beats, whose end is never reached.
+     - low
+     - W and H must not be zero. No hardware is added because software sets the geometry.
+     - none (software rule; the model reports it as an undefined use)
+   * - R26
+     - ``STALL_CYCLES`` counted conflict and unread-row holds but not the wait of a block for its half's handover, and the interface specification did not list that wait.
+     - low
+     - The handover wait is specified with the other requests that meet, and ``STALL_CYCLES`` counts it.
+     - bench runs backpressure and conflicts
+   * - R27
+     - The plan's figures of 0.999 beats per cycle with four queue entries and 0.90 with one are not repeated by a cycle count of the reference patch programs, which gives 1.000 and 0.938 (0.500 for P = 8, C = 2).
+     - low
+     - The plan carries the model's figures and derives the queue depth from the worst program. Four entries are kept.
+     - model check "throughput of patch programs at queue depth 4 meets 0.9", bench run workload

@@ -1,0 +1,333 @@
+Rebun-TLP implementation plan
+=============================
+
+Rebun-TLP quantizes a 512-bit stream of BF16 samples to INT8 or FP8 E4M3, reorders each beat into matrix-unit tile order and packs 128 beats into a 4096-byte tile block, which it reads out as 32-byte operand beats. The chip carries four copies. The block is hardened once in ASAP7 as one flat level, ``rebun_tlp``, with ``clk_core`` at 960 MHz (1.0416 ns) in the base release and 1.0 GHz in the timing-ECO revision, and ``clk_reg`` at 200 MHz.
+
+The behaviour at the ports and registers is given in the Rebun-TLP interface specification. This plan specifies how it is built.
+
+Data flow
+---------
+
+A beat is taken by a two-entry skid, tagged by the order front with its row, column, plane, frame and block state and its descriptor entry, quantized by 32 lanes, permuted by a Benes network and written as four 8-byte words into eight SRAM banks. The banks hold two tile blocks, one per half. While the writer fills one half, the reader sends the other half's block to the operand port. Every stage from the skid to the bank address stage holds on one global stall, which the write crossbar raises when a beat cannot be accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit (module)
+     - ``clk_core`` cycle
+     - Work
+   * - S0
+     - ``stream_skid``
+     - 1
+     - two entries, ``s_axis_tready`` from a flop
+   * - S1
+     - ``order_front``
+     - 2
+     - column, row, plane, frame and block state, entry index, row start check
+   * - Q1
+     - ``quant_lane`` (32)
+     - 3
+     - unpack, 8x8 significand product, exponent sum, special flags
+   * - Q2
+     - ``quant_lane``
+     - 4
+     - alignment into fixed point with sticky bit, clamp
+   * - Q3
+     - ``quant_lane``
+     - 5
+     - zero-point add
+   * - Q4
+     - ``quant_lane``
+     - 6
+     - round to nearest even, saturate, encode INT8 or E4M3
+   * - B1
+     - ``benes_network``
+     - 7
+     - switch stages 0 to 4
+   * - B2
+     - ``benes_network``
+     - 8
+     - switch stages 5 to 8, descriptor layout fields registered with the beat
+   * - A
+     - ``bank_address``
+     - 9
+     - word address, bank, row, byte mask, first-use bits, row-busy look-up
+   * - X
+     - ``write_crossbar``, ``conflict_queue``
+     - 10
+     - per-bank grant, queue, stall
+   * - W
+     - ``bank_memory`` (8)
+     - 11
+     - write registers at the SRAM pins, captured at the end of the cycle
+
+A beat taken in cycle 0 is written at the end of cycle 11, one cycle inside the limit of 12. The spare cycle is kept out of the stall loop, because pipelining that loop would let a beat pass a queued word of its own bank.
+
+Frames and blocks
+-----------------
+
+The order front derives the row length in beats, the rows per frame and the planar plane height from the geometry and format registers into registers, so no multiplier sits on the beat path. Every factor is a power of two. The front counts the column (beat within the row), the row, the plane and the beat index n in the frame, and keeps a phase counter for n mod L, so the descriptor entry is start plus the phase without a divider. The index keeps its carry, and an index at or above the table size selects an all-zero entry.
+
+After reset and while ``CONTROL.enable`` is clear no frame is open. A beat with the frame start flag opens a frame, and beats outside a frame are dropped and counted. Every row starts at lane 0 and its last beat is zero-filled, so the row, plane and frame counts advance on whole beats, and in patch order a row is one row of patches. A block opens at the first placed beat of a frame and at the beat after a block closes within the frame, and closes after its 128th beat or at the frame's last beat. Both are marked on the beat (``block_first``, ``block_last``, ``frame_end``) and travel with it to stage X.
+
+A frame start while a frame is open first sends a close token for the open block, if one is open, and then takes the frame start beat as the first beat of the new frame. The skid holds the beat for that one cycle. Clearing ``CONTROL.enable`` with a block open sends a close token once the skid is empty. A close token writes nothing and closes the block in stage X, marked as a frame end.
+
+Quantizer
+---------
+
+Each lane computes y = convert(clamp(x * s) + z) exactly, with one rounding. Q1 decodes both BF16 operands (a zero exponent field is taken as zero), forms the 16-bit product of the two 8-bit significands and the sum of the exponents, and flags a NaN result (NaN operand, or infinity times zero) and an infinite product. Q2 shifts the product into a two's-complement fixed point of a sign, 11 integer bits and 12 fraction bits. The shift rounds toward minus infinity and keeps a sticky bit for the dropped bits, so the exact product lies in [F, F + 2^-12) when sticky is set. A magnitude of 1024 or more, and an infinite product, is clamped to 1024 - 2^-12 with its sign. Q3 adds the zero point as an integer, which leaves the fraction and the sticky bit unchanged. Eleven integer bits hold every sum from -1152 to +1151, so a clamped product still saturates the right way (E4M3, x = 600, s = 1, z = -128 gives 472 and saturates to 448).
+
+Q4 rounds to nearest even and encodes. INT8 rounds at the binary point and saturates to -128 and 127. E4M3 first takes the magnitude. Negating a floor representation turns it into a ceiling, so a negative sum with sticky set takes the one's complement as its magnitude and keeps sticky. The leading-one position then picks the E4M3 exponent, or the subnormal range with steps of 2^-9, and the rounding point follows from it. A magnitude that rounds above 448 saturates to 0x7E with its sign. A non-zero sum that rounds to zero keeps its sign, so a negative one gives 0x80.
+
+In interleaved and patch order the channel of lane i is i mod C for the whole frame, so each lane keeps a local copy of its scale and zero point. The copy is loaded from the table every cycle while ``CONTROL.enable`` is clear and held while it is set, which costs a 5-way choice per lane. In planar order one plane register, loaded from a single 16-way selector with the pair of the beat's plane, travels with the beat to all lanes.
+
+Permutation
+-----------
+
+The Benes network has nine stages of sixteen 2x2 byte switches, wired as the interface specification gives, and reaches every permutation of 32 bytes. It is registered after stage 4 (B1) and stage 8 (B2). The 144 switch bits of the beat's entry are read from the descriptor table one stage ahead and registered, and the bits of stages 5 to 8 travel to B2 with the beat. The layout fields (masks, offsets, step) arrive registered with the beat at B2, with the masks forced to zero for a close token. Switch settings for a wanted permutation are found by the looping algorithm, which the reference model implements (``benes_route``).
+
+Placement and bank mapping
+--------------------------
+
+Output word k of a beat goes to the word address a = (group_base + inner + offset_k) mod 512, which selects tile row r = a >> 3 and word column c = a mod 8. Stage A keeps group_base, inner and the group beat count of the open block, all zero when the block opens, and advances them after every beat as the interface specification describes.
+
+Word column c of tile row r is held in bank (c + r + (r >> 3)) mod 8 at address {half, r}. The skew serves both ports. The four words of a row half (columns 0 to 3 or 4 to 7) lie in four distinct banks, so a read never collides. The patch programs put a beat's four words in one column of rows a fixed distance apart (rows r, r + 4, r + 8, r + 12 for P = 16, C = 4, and r, r + 16, r + 32, r + 48 for P = 32, C = 4). The r term alone maps rows 16 apart to one bank, and the r >> 3 term spreads them. The reference model gives the following for the fifteen reference patch programs with a four-entry queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank mapping
+     - Overall beats per cycle
+     - Worst program
+   * - c
+     - 0.71
+     - 0.33 (P = 8, 16 and 32 with C = 4)
+   * - (c + r) mod 8
+     - 0.88
+     - 0.33 (P = 32, C = 4)
+   * - (c + r + (r >> 3)) mod 8
+     - 1.000
+     - 1.000
+
+Write crossbar and conflict queue
+---------------------------------
+
+In stage X every bank takes at most one word per cycle. Queued words go first, oldest first, then the new beat's words in word order. New words that lose their bank enter the four-entry queue in word order behind the entries already there. Several entries may drain in one cycle, one per bank. A word of a later beat never passes a queued word of its own bank, so writes to one address land in stream order.
+
+The beat is accepted when its losing words fit the entries that are free at the start of the cycle. Entries that drain in the same cycle are not counted, which keeps the decision a function of registers. Otherwise the beat stays in X and raises ``stall`` in the same cycle. The winning words of a held beat are still written, because rewriting the same bytes is harmless and it keeps the stall out of the grant logic. The queue's per-bank occupancy vector and free-entry count, and the new words' bank one-hots and first-use bits (word k enabled with no enabled earlier word on its bank), are registered at the end of stage A, so the stall is about six gate levels from flops.
+
+A beat whose enabled words hit a row that the reader has not yet taken must write nothing. Stage X keeps a registered row-busy bit for its beat, refreshed every cycle from the reader copy flags of the beat's rows in the half being written. A row-busy beat holds with ``stall`` and its grants and its queue entry are blocked. A one-cycle-old value is safe because reader flags only clear while a beat waits. Holds for a full queue leave the grants ungated, so only row-busy reaches the grant path.
+
+Stage A holds (``a_hold``) when the beat at the B2 output opens a block whose half has not yet been handed to the reader. The stall to the stream side is ``x_hold`` or ``a_hold``. On ``a_hold`` alone, A passes its beat to X and becomes a bubble.
+
+Double buffering
+----------------
+
+Each half has a writer copy and a reader copy. The writer copy holds a written flag per tile row, set when an enabled word of the row is accepted in X (written or queued), the highest written row and the block's frame end mark. The writer alternates halves, starting with half 0 after a core reset.
+
+A closed block in half h is handed to the reader when the queue holds no word of half h, the reader copy of half h is empty, and every block that closed earlier has been handed over. At handover the writer flags, the top row (0 when no row was written) and the frame end mark move into the reader copy of half h, the writer flags clear, and the half becomes free for the writer's next block into it, which releases ``a_hold``.
+
+The reader clears a row's reader flag when both reads of that row are captured in the read register. A new block's write to that row cannot overtake the read, because the row-busy check looks up the reader copy of the half being written. The reader copy is empty after the block's last beat has been read.
+
+One written flag per row is not enough. A P = 16, C = 4 block stopped after one beat has rows 0, 4, 8 and 12. If the reader takes rows 0 to 2 and then runs out of credit while later blocks refill half 0, the flags of the new block are indistinguishable from those of the old one, and skipped row 5 of the old block would be read with the new block's data. The separate reader copy, the wait for an empty reader copy at handover and the wait of the half's next block for that handover remove this case.
+
+Read path and operand buffer
+----------------------------
+
+``read_sequencer`` serves the handed-over halves in handover order. For each row 0 to T it issues two reads, columns 0 to 3 and columns 4 to 7, one per cycle while the operand buffer has credit. A row whose reader flag is clear is sent as zeros without a read. The address and read enables are registered at the SRAM pins, and each bank's ``rclk`` and ``wclk`` pass through its own clock gates, enabled by its registered read and write enables. Read data is captured beside the banks, rotated back into column order by ``read_align`` and registered, then written into ``operand_buffer`` at the east edge. The buffer head drives ``operand_data``, ``operand_valid``, ``operand_last`` and ``operand_frame_end`` from flops, and ``operand_ready`` only pops the head.
+
+Credits are taken at issue and returned at pop. A credit is out for the issue, SRAM, read register, alignment and pop cycles, five in all, and the registered credit count makes it visible to the issue logic one cycle later. The loop is therefore six cycles, and the buffer holds six entries so that the port sends one beat per cycle with ``operand_ready`` high, without a bubble between rows, blocks or halves.
+
+Register port and clock crossings
+---------------------------------
+
+The ``clk_reg`` side captures ``reg_addr``, ``reg_write`` and ``reg_wdata`` in holding registers when it takes a request, and raises a request level. The level passes a two-flop synchronizer into ``clk_core``. The core side performs the access once, registers the read data and error, and raises an acknowledge level that passes a two-flop synchronizer back into ``clk_reg``, where ``reg_ack`` rises with the held answer. Each phase takes two to three cycles of the receiving clock.
+
+Only the two levels are synchronized. The request fields are stable from two ``clk_core`` edges before the synchronized request is seen until the request falls, and the answer is stable in the same way around the acknowledge. These multi-bit paths are therefore constrained as a maximum delay of one receiving period, with that reason written in the constraints, and are not timed as single-cycle paths.
+
+Table and frame register writes are taken only while ``CONTROL.enable`` is clear and ``STATUS.idle`` is set. The idle flag is registered from ``!enable``, the stream side's busy signal and the storage side's busy signal, so it cannot be seen while a beat is still on its way. The table and frame registers feed the datapath directly without resynchronization, because they change only while no beat is in flight.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` each pass a two-flop synchronizer in their own domain, on assertion as well as on release, so the reset reaches logic, clock gates and the port gating only on a clock edge of that domain. An asynchronous assertion would reach the synchronous logic, the clock gates and running neighbours at any point of the cycle. The synchronized reset drives synchronous reset on the flops (the kit's scan flops have no asynchronous reset), forces every clock gate open and gates ``s_axis_tready`` and ``operand_valid`` after their flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - clears the pipeline, queue, writer and reader copies, reader, operand buffer, ``CONTROL``, ``STATUS``, frame registers and counters. Tables and bank contents are kept. No register access starts. An acknowledge already raised keeps its level, data and error until the synchronized request falls.
+   * - ``rst_reg_n``
+     - clears the request level, ``reg_ack`` and the held answer on the ``clk_reg`` side. The core keeps running, and its acknowledge falls with the synchronized request, so the interrupted access completes once or not at all.
+
+The synchronized reset follows the pin by two to three cycles and lasts at least the pin's low time minus one cycle. A flop behind a gate is cleared at the second edge after the reset asserts, because the gate latches its forced enable in the low phase before that edge. The pin must therefore stay low for at least three cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Needed
+     - Minimum low time
+     - Margin
+   * - ``rst_core_n``
+     - 3 ``clk_core`` cycles
+     - 8 ``clk_core`` cycles
+     - 5 cycles, so the reset net is timed as an ordinary single-cycle path from the synchronizer
+   * - ``rst_reg_n``
+     - 3 ``clk_reg`` cycles
+     - 4 ``clk_reg`` cycles
+     - 1 cycle
+
+Eight ``clk_core`` cycles are shorter than two ``clk_reg`` cycles, so the register side may never see a core reset. The handshake does not depend on it, because the core keeps a raised acknowledge through its reset and starts no new access until the reset ends.
+
+Clock gating and scan
+---------------------
+
+Every register group with an enable sits behind a ``clock_gate`` wrapper around an ICG cell, whose test enable is ``scan_enable``. No gate drives more than one lane slice (about 32 flops), which keeps a buffer level out from under the gates and the stall within one gate level of every enable. The pipeline gates are enabled by (advance and incoming valid) or reset, with ``stall`` as a direct input to each enable.
+
+Scan is stitched after synthesis into 12 chains. Eleven chains on ``clk_core`` are balanced to within one flop and one chain runs on ``clk_reg``. Chains do not cross clock domains and do not end on a synchronizer's first stage. Only the four reset-synchronizer flops stay outside the chains. The scan shift mode runs both clock ports at 10 ns.
+
+Clocking
+--------
+
+Both clocks enter at the southwest corner. A trunk of LVT BUFx12f on M6 and M7 runs from the corner to the centre of the block, and the top two tree levels also use M6 and M7 (about 0.4 ps/um at SS, against 0.6 ps/um on M4 and M5). The SRAM clock pins join the register tree through their bank gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Budget
+   * - wire from the corner to the farthest sink
+     - about 290 um, about 120 ps
+   * - insertion to the last branch
+     - 270 ps
+   * - insertion to any pin
+     - 350 ps
+   * - skew
+     - 80 ps
+   * - port registers from the mean
+     - 50 ps
+
+Power grid
+----------
+
+The cell rails run on M1 and M2, with straps on M5 and M6 over the standard cells and the macros. M7 straps carry the block's supply pins and are fed by the parent grid from M8 at points 24 um apart along each strap. Static drop stays within 3% on VDD and on VSS with each SRAM taken at 3 mW. The SRAM Liberty already charges 1.345 pJ per clock edge, and the bank clock gates keep idle SRAMs from being clocked, so the sign-off setting for macro power is chosen so that each SRAM totals at least 3 mW in the workload, which a script checks per instance from the power report.
+
+Floorplan
+---------
+
+The block is about 1.6:1, wide along the data flow, at 48% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west band
+     - stream pins, ``stream_skid``, ``order_front``, lanes 0 to 31 as horizontal slices from south to north in the order of their ``s_axis_tdata`` bits
+   * - centre-west
+     - ``benes_network``, whose middle stages run north-south across the lane height
+   * - centre
+     - ``bank_address``, stall logic, ``conflict_queue``
+   * - east half
+     - eight banks in two rows of four, flush with the north and south core edges, paired back to back (R0 and MY) so each pair's pin edges face a shared channel, with the crossbar, write registers and read registers in the street between the rows
+   * - east edge
+     - ``read_align``, ``operand_buffer``, operand pins
+   * - southwest
+     - register port, synchronizers, register file, ``clk_reg`` and reset pins
+
+The SRAM pins sit on the macro's west edge on M4 with obstructions on M1 to M4, so the channels at the pin edges get soft placement blockages. Macros, pins, grid and clock tree are placed by scripts that find their objects by query. Signals route on M1 to M7.
+
+Sizes and margins
+-----------------
+
+Memories
+~~~~~~~~
+
+A tile block is 64 rows of 64 bytes, 512 words of 8 bytes. Double buffering needs two blocks, 1024 words. Four words are written and four are read per cycle, and each bank takes one word per cycle on each port, so at least four banks are needed. Eight banks of ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port) give exactly two blocks with address bit 6 as the half, and leave four banks free in every write cycle for the crossbar. Each macro is 8.36 um by 33.6 um.
+
+Queue and operand buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model counts the crossbar and queue cycle by cycle for every reference patch program (P = 2 to 32, C = 1, 2 and 4), 1024 beats each, with a new beat offered in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue entries
+     - Overall beats per cycle
+     - Worst program
+   * - 1
+     - 0.938
+     - 0.500 (P = 8, C = 2)
+   * - 2
+     - 1.000
+     - 1.000
+   * - 4
+     - 1.000
+     - 1.000
+
+The P = 8, C = 2 program loses one word on every beat, so one entry is occupied in every cycle. Because a hold is decided on the entries free at the start of the cycle, one entry holds every second beat, and two entries are the least that sustain it. Four entries are built, which leaves room for programs with two losers per beat. An earlier estimate of 0.999 beats per cycle with four entries and 0.90 with one is not repeated by the model. With four entries no reference program ever holds, and with one entry only P = 8, C = 2 holds.
+
+The operand buffer holds six entries, from the six-cycle credit loop above.
+
+Cells and die
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - 32 quantizer lanes
+     - 27,000
+   * - permutation and descriptor table (6 entries)
+     - 6,000
+   * - skid and order front
+     - 3,000
+   * - address, crossbar, queue, write registers
+     - 5,000
+   * - read path and operand buffer
+     - 4,000
+   * - register port, register file, scale table
+     - 2,500
+   * - total before scan, tree and repair
+     - about 47,500
+
+One descriptor entry is 218 bits and their read selection, about 330 cells. ``DESCRIPTOR_ENTRIES`` is set by the first synthesis within 4 to 8, and never below the longest reference program (one entry), to bring the placed count nearest 50,000. A larger miss corrects this table, and the outline follows the synthesized area.
+
+With an assumed mean of 0.155 um\ :sup:`2` per cell, to be replaced by the figure of the first synthesis, 50,000 placed cells take about 7,750 um\ :sup:`2`. The eight macros take 2,247 um\ :sup:`2`. At 48% utilization the core is about 20,800 um\ :sup:`2`, which at 1.6:1 is about 182 um by 114 um. The farthest sink is then about 296 um of wire from the southwest corner, in line with the clock budget.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Slow-corner cell figures from the kit's SS Liberty are 97 to 118 ps clock-to-output for a scan flop, 30 to 73 ps for one AO22, AOI22 or NAND2 level, 47 to 71 ps of enable setup and 40 to 66 ps of clock-to-output for a clock gate. The RTL is structured to close against 1.000 ns at placement, although the base is signed off at 1.0416 ns, because the ECO can only resize, swap Vt, buffer and move cells on at most 4% of instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS
+     - Slack at 1.000 ns
+   * - stall: registers, about 6 levels, tree to about 300 clock-gate enables over 140 um, gate setup, gate clock lead, OCV and uncertainty
+     - about 830 ps
+     - about 170 ps
+   * - permutation stage B1: 5 switch levels and 110 um of wire
+     - about 500 ps
+     - about 450 ps
+   * - SRAM read (218 ps typical plus 10% derate), alignment, register
+     - about 450 ps
+     - about 500 ps
+   * - operand buffer to port, against the 50% output budget and 50 ps register offset
+     - about 220 ps of 500 ps
+     - about 280 ps
+
+The SRAM figure rests on a typical-only abstract model and is an estimate. The cell counts, the die size and the path figures are replaced by those of the first synthesis and placement.
+
+Hierarchy
+---------
+
+The block is one flat level, so its flat timing is its own timing and no budget is shared between levels.
