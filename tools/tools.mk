@@ -1,0 +1,48 @@
+THREADS ?= 8
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+
+# synthesis: output folder, constraints, sources
+run_synthesis = /usr/bin/time -f %e -o $(1)/runtime.txt gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; false)
+
+# layout stage: script, log
+run_layout = /usr/bin/time -f %e -o $(dir $(2))runtime_$(notdir $(basename $(2))).txt laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+
+# equivalence of a netlist with the RTL in functional mode
+# the checker refuses inputs behind a link, so it runs in the real build folder with its inputs one level down.
+# scan_out is taken off both sides, because the RTL ties it low and the netlist drives it from the chains.
+# an x of the RTL (the operand buffer's read past its fifth entry) may take any value in the netlist.
+define run_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+cp -r build/synth/stages $(1)/in/stages
+perl -0pe 's/,\s*scan_out\);/);/; s/output \[11:0\] scan_out;/wire [11:0] scan_out;/' $(2) > $(1)/in/net.v
+gatesyn ref --top rebun_tlp $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --lib $(LIB_DIR)/fakeregfile_128x64.lib \
+  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'rebun_tlp'" \
+  "verilog_design2_top: 'rebun_tlp'" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib))]" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "clock: ['clk_core', 'clk_reg']" \
+  "control_rule: off" \
+  "constants: {scan_enable: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 1800" \
+  "report_json: report.json" \
+  "log_file: equiv.log" > $(1)/job.yaml
+cd $(1) && /usr/bin/time -f %e -o runtime.txt eqcheck --config job.yaml > result.txt 2>&1; status=$$?; tail -5 result.txt; exit $$status
+endef
