@@ -1,0 +1,208 @@
+source flow/libraries.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_verilog build/synth/rebun_tlp.v
+link_design rebun_tlp
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech_units [$block getDefUnits]
+
+# core size from the scan netlist
+# flops are counted at the size of their scan twin, because the swap follows the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($tech_units * $tech_units)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_L$} [$master getName] -> drive]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($tech_units * $tech_units)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+set utilization 0.48
+set aspect 1.6
+set site_width 0.054
+set row_height 0.27
+set tap_distance 25.0
+set tap_area [expr {0.108 * $row_height}]
+
+# taps are estimated from the row count and the tap pitch, then the outline is solved once more with them.
+set tap_estimate 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
+  set core_width [expr {sqrt($core_area * $aspect)}]
+  set core_height [expr {$core_width / $aspect}]
+  set rows [expr {int(ceil($core_height / $row_height))}]
+  set tap_estimate [expr {$rows * (floor($core_width / $tap_distance) + 2) * $tap_area}]
+}
+set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+set margin 2.16
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_x1 $die_y1]
+
+# banks
+# two rows of four, flush with the south and north core edges. Each pair puts its pin edges (west edge
+# of the macro, M4) across a shared channel, the left bank mirrored (MY) and the right one as drawn (R0).
+# pairs meet back to back, and the east band stays free for read alignment and the operand buffer.
+set macro_width 8.36
+set macro_height 33.6
+# the channel keeps 16.2 um of rows inside the halos, because rows under 14 um beside a macro get no taps.
+set channel 18.36
+set east_band 24.3
+set halo 1.08
+set pair_width [expr {2 * $macro_width + $channel}]
+set bank_x0 [expr {$core_x1 - $east_band - 2 * $pair_width}]
+set bank_x0 [expr {$core_x0 + round(($bank_x0 - $core_x0) / $site_width) * $site_width}]
+
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+if {[llength $macros] != 8} {
+  error "floorplan: expected eight banks, found [llength $macros]"
+}
+set channels {}
+foreach inst $macros index {0 1 2 3 4 5 6 7} {
+  set row [expr {$index / 4}]
+  set pair [expr {($index % 4) / 2}]
+  set side [expr {$index % 2}]
+  set pair_x [expr {$bank_x0 + $pair * $pair_width}]
+  if {$side == 0} {
+    set x $pair_x
+    set orientation MY
+  } else {
+    set x [expr {$pair_x + $macro_width + $channel}]
+    set orientation R0
+  }
+  set y [expr {$row == 0 ? $core_y0 : $core_y1 - $macro_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  if {$side == 0} {
+    lappend channels [list [expr {$pair_x + $macro_width}] [expr {$pair_x + $macro_width + $channel}] $row]
+  }
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# channel mouths
+# soft blockages keep the global placer off the open end of each channel, where every bank pin escapes.
+set mouth 4.32
+foreach channel_box $channels {
+  lassign $channel_box x0 x1 row
+  if {$row == 0} {
+    set y0 [expr {$core_y0 + $macro_height - $mouth}]
+    set y1 [expr {$core_y0 + $macro_height + $mouth}]
+  } else {
+    set y0 [expr {$core_y1 - $macro_height - $mouth}]
+    set y1 [expr {$core_y1 - $macro_height + $mouth}]
+  }
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $tech_units)}] [expr {round($y0 * $tech_units)}] \
+    [expr {round($x1 * $tech_units)}] [expr {round($y1 * $tech_units)}]]
+  $blockage setSoft
+}
+
+# pins
+set left_layer M4
+set bottom_layer M5
+place_pin -pin_name clk_core -layer $left_layer -location [list 0 [expr {$core_y0 + 1.0}]] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $left_layer -location [list 0 [expr {$core_y0 + 2.0}]] -force_to_die_boundary
+place_pin -pin_name clk_reg -layer $bottom_layer -location [list [expr {$core_x0 + 1.0}] 0] -force_to_die_boundary
+place_pin -pin_name rst_reg_n -layer $bottom_layer -location [list [expr {$core_x0 + 2.0}] 0] -force_to_die_boundary
+
+# stream port, bits rising from south to north like the lane slices
+set stream_pins {s_axis_tvalid s_axis_tready s_axis_tuser[0] s_axis_tuser[1]}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend stream_pins "s_axis_tdata\[$bit\]"
+}
+set start [expr {$core_y0 + 4.0}]
+set step [expr {($core_y1 - 1.0 - $start) / ([llength $stream_pins] - 1)}]
+foreach name $stream_pins {
+  place_pin -pin_name $name -layer $left_layer -location [list 0 $start] -force_to_die_boundary
+  set start [expr {$start + $step}]
+}
+
+# operand port
+set operand_pins {operand_valid operand_ready operand_last operand_frame_end}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend operand_pins "operand_data\[$bit\]"
+}
+set start [expr {$core_y0 + 1.0}]
+set step [expr {($core_y1 - 1.0 - $start) / ([llength $operand_pins] - 1)}]
+foreach name $operand_pins {
+  place_pin -pin_name $name -layer $left_layer -location [list $die_x1 $start] -force_to_die_boundary
+  set start [expr {$start + $step}]
+}
+
+# register and scan ports, south edge next to the clock corner
+set south_pins {reg_req reg_ack reg_write reg_error}
+foreach {bus width} {reg_addr 16 reg_wdata 32 reg_rdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend south_pins "$bus\[$bit\]"
+  }
+}
+lappend south_pins scan_enable
+for {set chain 0} {$chain < 12} {incr chain} {
+  lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set start [expr {$core_x0 + 4.0}]
+foreach name $south_pins {
+  place_pin -pin_name $name -layer $bottom_layer -location [list $start 0] -force_to_die_boundary
+  set start [expr {$start + 0.384}]
+}
+
+# power grid
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via array between M6 and M7 breaks the V6 cut spacing of the kit, so the cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+file mkdir build/floorplan
+write_db build/floorplan/floorplan.odb
+write_def build/floorplan/floorplan.def
+report_design_area

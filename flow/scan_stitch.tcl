@@ -1,0 +1,136 @@
+source flow/libraries.tcl
+read_db build/place/global.odb
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock of a flop, followed back through clock gates and buffers to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set domains {clk_core {} clk_reg {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $root]} {
+    error "scan stitch: [$inst getName] is clocked from '$root', which has no chain"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+
+# order within a chain
+# each chain is a vertical stripe of flops, walked in bands of about 40 flops that alternate in direction.
+proc snake {flops} {
+  set ordered {}
+  set band_size 40
+  set by_y [lsort -real -index 2 $flops]
+  set forward 1
+  for {set start 0} {$start < [llength $by_y]} {incr start $band_size} {
+    set band [lsort -real -index 1 [lrange $by_y $start [expr {$start + $band_size - 1}]]]
+    if {!$forward} {
+      set band [lreverse $band]
+    }
+    lappend ordered {*}$band
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# eleven chains on clk_core, balanced within one flop, and chain 11 on clk_reg
+set chains {}
+set core_flops [lsort -real -index 1 [dict get $domains clk_core]]
+set count [llength $core_flops]
+set start 0
+for {set chain 0} {$chain < 11} {incr chain} {
+  set length [expr {$count / 11 + ($chain < $count % 11 ? 1 : 0)}]
+  lappend chains [snake [lrange $core_flops $start [expr {$start + $length - 1}]]]
+  incr start $length
+}
+lappend chains [snake [dict get $domains clk_reg]]
+
+# a chain must not end on the first stage of a synchronizer, so such a flop trades places with the one before it.
+set stitched {}
+foreach flops $chains {
+  set last [expr {[llength $flops] - 1}]
+  if {[string match *first_stage* [[lindex $flops $last 0] getName]]} {
+    set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+  }
+  lappend stitched $flops
+}
+
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+file mkdir build/scan
+set report [open build/scan/chains.txt w]
+puts $report "# chain clock length inverted"
+foreach flops $stitched chain {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # the scan output buffer left by synthesis is kept as the port driver and moved from the tie cell onto the chain.
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [[driver_of $output_net] getInst]
+  set tie_net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  set clock [expr {$chain < 11 ? "clk_core" : "clk_reg"}]
+  set length [llength $flops]
+  # each SDFH stores SI and drives QN, so every flop inverts the shifted data once.
+  puts $report "$chain $clock $length [expr {$length % 2}]"
+  foreach flop $flops {
+    puts $report "  [[lindex $flop 0] getName]"
+  }
+}
+close $report
+
+foreach flops $stitched chain {0 1 2 3 4 5 6 7 8 9 10 11} {
+  puts "scan stitch: chain $chain has [llength $flops] flops"
+}
+write_db build/scan/stitched.odb
+write_def build/scan/stitched.def
+write_verilog build/scan/stitched.v
