@@ -1,5 +1,5 @@
 module rebun_tlp #(
-  parameter int DESCRIPTOR_ENTRIES = 6
+  parameter int DESCRIPTOR_ENTRIES = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
