@@ -1,4 +1,6 @@
 include tools/tools.mk
+include mk/backend.mk
+include mk/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -10,31 +12,48 @@ BUILD_REAL = $(realpath build)
 
 all: timing picture
 
+# content stamps
+# A stamp is rewritten only when the content of its sources changes, so a fresh
+# checkout with new file dates reuses the stages already in build/.
+STAMP_synth := tools/synth.tcl $(CONSTRAINTS) $(RTL)
+STAMP_floorplan := flow/floorplan.tcl $(LIBRARIES) $(CONSTRAINTS)
+STAMP_scan_swap := flow/scan_swap.tcl $(LIBRARIES)
+STAMP_global_place := flow/global_place.tcl $(LIBRARIES) $(CONSTRAINTS)
+STAMP_scan_stitch := flow/scan_stitch.tcl $(LIBRARIES)
+STAMP_detail_place := flow/detail_place.tcl $(LIBRARIES) $(CONSTRAINTS)
+
+build/stamps/%.sha: FORCE
+	@mkdir -p build/stamps
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
 # synthesis
 synth: build/synth/rebun_tlp.v
-build/synth/rebun_tlp.v: tools/synth.tcl $(CONSTRAINTS) $(RTL)
+build/synth/rebun_tlp.v: build/stamps/synth.sha
 	mkdir -p build/synth
 	$(call run_synthesis,build/synth,constraints/func.sdc,$(RTL))
 
 # floorplan, scan swap, placement
 floorplan: build/floorplan/floorplan.odb
-build/floorplan/floorplan.odb: flow/floorplan.tcl build/synth/rebun_tlp.v $(LIBRARIES) $(CONSTRAINTS)
+build/floorplan/floorplan.odb: build/synth/rebun_tlp.v build/stamps/floorplan.sha
 	mkdir -p build/floorplan
 	$(call run_layout,flow/floorplan.tcl,build/floorplan/floorplan.log)
 
-build/scan/swapped.odb: flow/scan_swap.tcl build/floorplan/floorplan.odb $(LIBRARIES)
+build/scan/swapped.odb: build/floorplan/floorplan.odb build/stamps/scan_swap.sha
 	mkdir -p build/scan
 	$(call run_layout,flow/scan_swap.tcl,build/scan/scan_swap.log)
 
-build/place/global.odb: flow/global_place.tcl build/scan/swapped.odb $(LIBRARIES) $(CONSTRAINTS)
+build/place/global.odb: build/scan/swapped.odb build/stamps/global_place.sha
 	mkdir -p build/place
 	$(call run_layout,flow/global_place.tcl,build/place/global_place.log)
 
-build/scan/stitched.odb: flow/scan_stitch.tcl build/place/global.odb $(LIBRARIES)
+build/scan/stitched.odb: build/place/global.odb build/stamps/scan_stitch.sha
 	$(call run_layout,flow/scan_stitch.tcl,build/scan/scan_stitch.log)
 
 place: build/place/placed.odb
-build/place/placed.odb: flow/detail_place.tcl build/scan/stitched.odb $(LIBRARIES) $(CONSTRAINTS)
+build/place/placed.odb: build/scan/stitched.odb build/stamps/detail_place.sha
 	$(call run_layout,flow/detail_place.tcl,build/place/detail_place.log)
 
 # timing at the slow corner, ideal clocks, at the base period and at the 1.0 GHz revision's
@@ -81,3 +100,19 @@ runtimes:
 
 clean:
 	rm -rf build/synth build/floorplan build/scan build/place build/timing build/picture build/equiv build/signoff_early
+
+# continuous integration
+# The function checks run on the RTL and bench alone; the flow goes to stitched
+# placement and is then held to equivalence, early sign-off and the floorplan.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-check signoff-function
+
+ci:
+	scripts/run_steps.sh model-check signoff-function ci-flow
+
+model-check:
+	python3 model/check_model.py
+
+signoff-function:
+	signoff run signoff/rebun_tlp.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
