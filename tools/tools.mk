@@ -46,3 +46,8 @@ printf '%s\n' \
   "log_file: equiv.log" > $(1)/job.yaml
 cd $(1) && /usr/bin/time -f %e -o runtime.txt eqcheck --config job.yaml > result.txt 2>&1; status=$$?; tail -5 result.txt; exit $$status
 endef
+
+# four-state simulation: file list, top module
+# timing checks and cell delays are off, so a gate-level netlist runs from an all-X start with zero delay.
+SIM_THREADS ?= 2
+four_state_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2)
