@@ -106,12 +106,21 @@ foreach flops $stitched chain {0 1 2 3 4 5 6 7 8 9 10 11} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # the scan output buffer left by synthesis is kept as the port driver and moved from the tie cell onto the chain.
+  # the scan output buffer left by synthesis is kept as the port driver and fed from the chain through an AND
+  # with scan_enable, so scan_out stays low in functional mode, as the RTL drives it, and never shows an unreset flop.
   set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set buffer [[driver_of $output_net] getInst]
   set tie_net [[$buffer findITerm A] getNet]
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  lassign [$buffer getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

@@ -268,10 +268,15 @@ def check_chains(design, chains, report):
                 broken.append(flop)
                 break
             nets = buffered(design, pin_net, pin_net.get((flop, "QN")))
-        reaches = pin_net.get(("PIN", f"scan_out[{number}]")) in nets
+        enable_nets = buffered(design, pin_net, pin_net.get(("PIN", "scan_enable")))
+        gated = {pin_net.get((owner, "Y")) for net in nets for owner, pin in design["nets"].get(net, [])
+                 if pin == "A" and design["components"].get(owner, ("",))[0].startswith("AND2")
+                 and pin_net.get((owner, "B")) in enable_nets}
+        outputs = set().union(*(buffered(design, pin_net, net) for net in gated)) if gated else set()
+        reaches = pin_net.get(("PIN", f"scan_out[{number}]")) in outputs
         domains = {clock_of.get(flop) for flop in flops}
         report.check(not broken and reaches and len(flops) == chain["length"],
-                     f"chain {number} connected from scan_in[{number}] through {len(flops)} flops to scan_out[{number}]"
+                     f"chain {number} connected from scan_in[{number}] through {len(flops)} flops and the scan_enable gate to scan_out[{number}]"
                      + (f", broken at {broken[0]}" if broken else ""))
         report.check(domains == {chain["clock"]}, f"chain {number} stays on {chain['clock']} ({', '.join(sorted(str(d) for d in domains))})")
         report.check(bool(flops) and "first_stage" not in flops[-1], f"chain {number} does not end on a synchronizer's first stage")
