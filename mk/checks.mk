@@ -1,0 +1,58 @@
+.PHONY: scan-sim scan-sim-swapped four-state four-state-rtl four-state-netlist four-state-unreset
+
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_CELL_MODELS := build/sim_cells/asap7_lvt.v
+SIM_MACRO_MODELS := tb/bank_probe.sv sim/fakeregfile_128x64.sv
+SIM_RTL_MODELS := sim/asap7_cells.sv
+PLACED_NETLIST := build/place/placed.v
+SCAN_SHIFT_TB := tests/scan/scan_shift_tb.sv
+FOUR_STATE_TB := tests/four_state/four_state_tb.sv
+
+# cell models
+# the kit models only the RVT cells and the netlist is LVT, so a run-time copy takes the LVT names.
+$(SIM_CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+# scan shift through every chain
+scan-sim: build/place/placed.odb $(SIM_CELL_MODELS)
+	python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains build/scan/chains.txt --work build/scan_sim \
+	  --simulator '$(call four_state_sim,build/scan_sim/files.f,scan_shift_tb)' \
+	  $(PLACED_NETLIST) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SCAN_SHIFT_TB)
+
+# the same on a netlist copy whose 100th and 5000th scan inputs are exchanged, which must fail
+scan-sim-swapped: build/place/placed.odb $(SIM_CELL_MODELS)
+	mkdir -p build/scan_sim_swapped
+	perl -0777 -pe '@nets = /\.SI\(([^)]*)\)/g; $$index = 0;' \
+	  -e 's/\.SI\(([^)]*)\)/do { my $$net = $$index == 100 ? $$nets[5000] : $$index == 5000 ? $$nets[100] : $$1; $$index++; ".SI($$net)" }/ge' \
+	  $(PLACED_NETLIST) > build/scan_sim_swapped/swapped.v
+	python3 scripts/scan_shift_sim.py --netlist build/scan_sim_swapped/swapped.v --chains build/scan/chains.txt \
+	  --work build/scan_sim_swapped --simulator '$(call four_state_sim,build/scan_sim_swapped/files.f,scan_shift_tb)' \
+	  build/scan_sim_swapped/swapped.v $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SCAN_SHIFT_TB) \
+	  > build/scan_sim_swapped/check.log; status=$$?; cat build/scan_sim_swapped/check.log; \
+	  test $$status -ne 0 && tail -1 build/scan_sim_swapped/check.log | grep -q '^scan-sim FAIL: chains'
+
+# four-state runs from an all-X start
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	python3 scripts/four_state_check.py --design rtl --work build/four_state/rtl \
+	  --simulator '$(call four_state_sim,build/four_state/rtl/files.f,four_state_tb)' \
+	  $(SIM_MACRO_MODELS) $(SIM_RTL_MODELS) $(RTL) $(FOUR_STATE_TB)
+
+four-state-netlist: build/place/placed.odb $(SIM_CELL_MODELS)
+	python3 scripts/four_state_check.py --design netlist --work build/four_state/netlist \
+	  --simulator '$(call four_state_sim,build/four_state/netlist/files.f,four_state_tb)' \
+	  $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) $(PLACED_NETLIST) $(FOUR_STATE_TB)
+
+# the RTL run with neither reset ever asserted, which must fail
+four-state-unreset:
+	mkdir -p build/four_state
+	python3 scripts/four_state_check.py --design rtl-unreset --work build/four_state/unreset \
+	  --core-reset 0,0 --reg-reset 0,0 \
+	  --simulator '$(call four_state_sim,build/four_state/unreset/files.f,four_state_tb)' \
+	  $(SIM_MACRO_MODELS) $(SIM_RTL_MODELS) $(RTL) $(FOUR_STATE_TB) \
+	  > build/four_state/unreset.log; status=$$?; cat build/four_state/unreset.log; \
+	  test $$status -ne 0 && tail -1 build/four_state/unreset.log | grep -q '^four-state rtl-unreset FAIL: [1-9]'
