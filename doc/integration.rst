@@ -91,11 +91,11 @@ Both resets are active low and may be asserted and released at any time, apart o
      - Minimum low time
      - Parent's duty
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles
-     - keep ``clk_core`` running for the whole low time
+     - 8 ``clk_core`` cycles and 4 ``clk_reg`` cycles
+     - keep both clocks running for the whole low time, and at power-up assert it together with ``rst_reg_n``
    * - ``rst_reg_n``
-     - 4 ``clk_reg`` cycles
-     - keep ``clk_reg`` running for the whole low time, and repeat any register access that was in flight
+     - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
+     - keep both clocks running for the whole low time, and repeat any register access that was in flight
 
 A stream beat accepted in the two to three cycles after ``rst_core_n`` falls is lost, so the preprocessor must treat a core reset as the end of the frame it was sending and restart with a frame start after software sets ``CONTROL.enable`` again. The operand consumer must discard a partly received block when it sees the reset, since the block's remaining beats are not sent. Bank contents and tables are kept through both resets and are undefined after power-up until written.
 

@@ -264,13 +264,15 @@ Resets
      - What it clears
      - What it keeps
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles and 2 ``clk_reg`` cycles
+     - 8 ``clk_core`` cycles and 4 ``clk_reg`` cycles
      - every pipeline stage, the conflict queue, the row flags, the reader, the operand buffer, ``CONTROL``, ``STATUS``, the frame registers and the counters
      - the scale and descriptor tables, the bank contents, and an acknowledge already raised to the register port
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
      - the register port's request, ``reg_ack``, ``reg_rdata`` and ``reg_error``
      - everything in the ``clk_core`` domain
+
+At power-up both pins must be low together for their minimum times. The ``clk_reg`` part of the ``rst_core_n`` minimum keeps the core in reset until the register port has cleared its request, so a request level left at random by power-up never starts an access.
 
 While ``rst_core_n`` holds the core in reset, ``s_axis_tready`` and ``operand_valid`` are low and no register access starts. Between the pin falling and the core entering reset, both ports keep working. A stream beat accepted in those cycles is lost with the rest of the pipeline, and an operand beat taken in them is a valid beat of its block. A register access whose acknowledge the core had already raised keeps that acknowledge, its read data and its error until the request falls, so it completes once with its own data. An access whose request reached the core during its reset is performed after the reset ends. A write performed just before a core reset is cleared by that reset if it targets a register that the reset clears.
 

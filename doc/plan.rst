@@ -173,15 +173,15 @@ The synchronized reset follows the pin by two to three cycles and lasts at least
      - Minimum low time
      - Margin
    * - ``rst_core_n``
-     - 3 ``clk_core`` cycles
-     - 8 ``clk_core`` cycles
-     - 5 cycles, so the reset net is timed as an ordinary single-cycle path from the synchronizer
+     - 3 ``clk_core`` cycles, and 3 ``clk_reg`` cycles at power-up
+     - 8 ``clk_core`` cycles and 4 ``clk_reg`` cycles
+     - 5 ``clk_core`` cycles, so the reset net is timed as an ordinary single-cycle path from the synchronizer, and 1 ``clk_reg`` cycle
    * - ``rst_reg_n``
-     - 3 ``clk_reg`` cycles
-     - 4 ``clk_reg`` cycles
-     - 1 cycle
+     - 3 ``clk_reg`` cycles, and 3 ``clk_core`` cycles with a fast ``clk_reg``
+     - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
+     - 1 cycle of each clock
 
-Eight ``clk_core`` cycles are shorter than two ``clk_reg`` cycles, so the register side may never see a core reset. The handshake does not depend on it, because the core keeps a raised acknowledge through its reset and starts no new access until the reset ends.
+A core reset alone does not need the register side to see it, because the core keeps a raised acknowledge through its reset and starts no new access until the reset ends. At power-up the request level of the register port is random until ``rst_reg_n`` has cleared it, three ``clk_reg`` edges after the pin falls. The core must still be in reset then, or a random request starts an access with random address and data, so the ``rst_core_n`` minimum includes four ``clk_reg`` cycles and both pins fall together at power-up. The ``rst_reg_n`` minimum includes four ``clk_core`` cycles so that, with a ``clk_reg`` faster than the core, the core sees the request of an interrupted access fall before the port can raise a new one.
 
 Clock gating and scan
 ---------------------
