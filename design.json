@@ -52,6 +52,8 @@
     "top": "rebun_tlp_tb",
     "files": [
       "tb/bank_probe.sv",
+      "tb/tlp_model.sv",
+      "tb/bench_random.sv",
       "tb/rebun_tlp_tb.sv"
     ],
     "inc": [],
@@ -59,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=planar",
+      "+test=interleaved",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=quantizer",
+      "+test=control",
+      "+test=patches"
     ]
   },
   "spec": "doc/interface.rst",

@@ -172,7 +172,7 @@ After reset and after ``CONTROL.enable`` is set, the block waits for a frame sta
 
 A frame start that arrives before the open frame's last beat ends that frame early and sets ``STATUS.frame_short``. If a block is open, it closes as if the frame had ended, with ``operand_frame_end`` on its last operand beat. If the frame's last block has just closed after its 128th beat, only the flag is set. The new frame then opens a new block before its first beat is placed.
 
-Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Beats already accepted are processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once every accepted beat has been written to the banks and no block is open. Beats after ``CONTROL.enable`` is set again are discarded until a frame start. Writing 1 to ``CONTROL.enable`` while it is set changes nothing.
+Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Beats already accepted are processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once ``CONTROL.enable`` is clear, every accepted beat has been written to the banks and no block is open. It reads 0 while ``CONTROL.enable`` is set. Beats after ``CONTROL.enable`` is set again are discarded until a frame start. Writing 1 to ``CONTROL.enable`` while it is set changes nothing.
 
 Quantization
 ------------
