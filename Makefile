@@ -109,10 +109,16 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench
 .PHONY: ci model-check signoff-function
 
 ci:
-	scripts/run_steps.sh model-check signoff-function ci-flow
+	scripts/run_steps.sh model-check signoff-function ci-flow scan-sim four-state
 
 model-check:
 	python3 model/check_model.py
 
 signoff-function:
 	signoff run signoff/rebun_tlp.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+
+# small pictures for the documents, scaled from the layout pictures
+.PHONY: doc-images
+doc-images: build/picture/placed.png
+	mkdir -p doc/images
+	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png

@@ -52,17 +52,17 @@ A beat is taken by a two-entry skid, tagged by the order front with its row, col
    * - A
      - ``bank_address``
      - 9
-     - word address, bank, row, byte mask, first-use bits, row-busy look-up
+     - word address, bank, row, byte mask, first-use bits, row-busy look-up, from the B2 registers into the stage X registers
    * - X
      - ``write_crossbar``, ``conflict_queue``
-     - 10
-     - per-bank grant, queue, stall
+     - 9
+     - per-bank grant, queue, stall, from the stage X registers into the write registers
    * - W
      - ``bank_memory`` (8)
-     - 11
+     - 10
      - write registers at the SRAM pins, captured at the end of the cycle
 
-A beat taken in cycle 0 is written at the end of cycle 11, one cycle inside the limit of 12. The spare cycle is kept out of the stall loop, because pipelining that loop would let a beat pass a queued word of its own bank.
+The placement logic of stage A needs no register of its own. It reads the B2 registers and loads the stage X registers, and the grants are formed from those in the same cycle, so A and X share cycle 9. A beat taken in cycle 0 is therefore written at the end of cycle 10, two cycles inside the limit of 12, and the workload run of the testbench measures exactly 10. The spare cycles are kept out of the stall loop, because pipelining that loop would let a beat pass a queued word of its own bank.
 
 Frames and blocks
 -----------------

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow. Setup and hold slack are at the SS corner, in the functional mode, against the base period of 1041.6 ps unless the record says otherwise. Before the clock tree the clocks are ideal, and hold is not repaired. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r001
+     - detailed placement
+     - 0 (+35.1)
+     - 0
+     - -7.3
+     - not routed
+     - not routed
+     - 10,336 at synthesis
+     - :doc:`r001_first_placement`
+   * - r002
+     - detailed placement
+     - 0 (+39.8)
+     - 0
+     - -7.1
+     - not routed
+     - not routed
+     - 10,158 at synthesis
+     - :doc:`r002_four_entries`
