@@ -1441,6 +1441,19 @@ module rebun_tlp_tb;
     send_frame(3);
     wait_drained(4000);
     check_counters();
+
+    // short blocks whose top rows end low in a group of eight rows, and low among the groups (rows 3 and 19)
+    disable_block();
+    configure(ORDER_PLANAR, 0, 0, 0, 32, 7, 0, 1, 0, 0);
+    enable_block();
+    send_frame(3);
+    wait_drained(2000);
+    disable_block();
+    configure(ORDER_PLANAR, 0, 0, 0, 32, 40, 0, 1, 0, 0);
+    enable_block();
+    send_frame(3);
+    wait_drained(2000);
+    check_counters();
     bank_probe::writes.delete();
   endtask
 
@@ -1891,7 +1904,13 @@ module rebun_tlp_tb;
   task automatic reg_reset_pulse();
     #(reg_period * 0.3);
     rst_reg_n = 1'b0;
-    #(reg_period * 4);
+    #(reg_period * 4 - 0.05);
+
+    // the port's outputs are cleared once the reset has passed its synchronizer
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_error !== 1'b0) begin
+      fail($sformatf("register port reset leaves reg_ack %b reg_rdata %h reg_error %b", reg_ack, reg_rdata, reg_error));
+    end
+    #0.05;
     rst_reg_n = 1'b1;
   endtask
 
@@ -2052,8 +2071,10 @@ module rebun_tlp_tb;
     values = '{16'h4416, 16'hC416, 16'h4020, 16'h4060, 16'hC020, 16'h3F00, 16'hBF00, 16'h4188, 16'h4190,
                16'h3B80, 16'h3A80, 16'hBA80, 16'h3AC0, 16'hB980, 16'h3B00, 16'h7F80, 16'hFF80, 16'h7FC0,
                16'hFFC1, 16'h0001, 16'h8040, 16'h8000, 16'h0000, 16'h7F7F, 16'hFF7F, 16'h43E0, 16'h43E8,
-               16'h43F0, 16'h42FF, 16'hC301, 16'h4480, 16'h447F, 16'h3F80, 16'hBF80, 16'h3FC0, 16'h4008};
-    scales = '{16'h3F80, 16'h3F80, 16'h3F80, 16'h3F00, 16'h7F80, 16'h7FC0, 16'h0000, 16'h0005,
+               16'h43F0, 16'h42FF, 16'hC301, 16'h4480, 16'h447F, 16'h3F80, 16'hBF80, 16'h3FC0, 16'h4008,
+               16'h3F84, 16'hBF84, 16'h4184};
+    // channel 2 squares 33/32 to 1089/1024, one bit of 2^-10 above an E4M3 tie
+    scales = '{16'h3F80, 16'h3F80, 16'h3F84, 16'h3F00, 16'h7F80, 16'h7FC0, 16'h0000, 16'h0005,
                16'hBF80, 16'h3A00, 16'h4000, 16'h4700, 16'h3F80, 16'hBF80, 16'h3C00, 16'h3F81};
     zeros = '{8'h80, 8'h7F, 8'h00, 8'h00, 8'h00, 8'h05, 8'h03, 8'hF9,
               8'h80, 8'h00, 8'hFE, 8'h00, 8'h01, 8'h7F, 8'h11, 8'hFF};
@@ -2093,6 +2114,44 @@ module rebun_tlp_tb;
       wait_drained(2000);
       check_counters();
     end
+
+    // every lane squares 33/32 to 1089/1024, one bit of 2^-10 above an E4M3 tie
+    disable_block();
+    for (int k = 0; k < channel_count; k++) begin
+      write_register(ADDRESS_SCALE + 16'(k), {8'd0, 8'd0, 16'h3F84}, 0);
+    end
+    configure(ORDER_INTERLEAVED, 4, 0, 1, 2, 1, 0, 1, 0, 0);
+    enable_block();
+    for (int i = 0; i < beat_bytes; i++) begin
+      beat.data[16*i +: 16] = (i % 3 == 0) ? 16'hBF84 : 16'h3F84;
+    end
+    beat.user = 2'b11;
+    source_queue.push_back(beat);
+    wait_drained(2000);
+    check_counters();
+
+    // every lane adds 2^-10 to a zero point of 34, one bit above the E4M3 tie between 32 and 36
+    disable_block();
+    for (int k = 0; k < channel_count; k++) begin
+      write_register(ADDRESS_SCALE + 16'(k), {8'd0, 8'd34, 16'h3D00}, 0);
+    end
+    configure(ORDER_INTERLEAVED, 4, 0, 1, 2, 1, 0, 1, 0, 0);
+    enable_block();
+    for (int i = 0; i < beat_bytes; i++) begin
+      beat.data[16*i +: 16] = (i % 4 == 3) ? 16'hBD00 : 16'h3D00;
+    end
+    beat.user = 2'b11;
+    source_queue.push_back(beat);
+    wait_drained(2000);
+    check_counters();
+
+    // planar E4M3, where the plane's zero point travels with the beat
+    disable_block();
+    configure(ORDER_PLANAR, 2, 0, 1, 64, 3, 0, 1, 0, 0);
+    enable_block();
+    send_frame(12);
+    wait_drained(2000);
+    check_counters();
   endtask
 
   task automatic run_control();
