@@ -6,7 +6,7 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 SIM_CELL_MODELS := build/sim_cells/asap7_lvt.v
 SIM_MACRO_MODELS := tb/bank_probe.sv sim/fakeregfile_128x64.sv
 SIM_RTL_MODELS := sim/asap7_cells.sv
-PLACED_NETLIST := build/place/placed.v
+PLACED_NETLIST ?= build/place/placed.v
 SCAN_SHIFT_TB := tests/scan/scan_shift_tb.sv
 FOUR_STATE_TB := tests/four_state/four_state_tb.sv
 
@@ -56,3 +56,11 @@ four-state-unreset:
 	  $(SIM_MACRO_MODELS) $(SIM_RTL_MODELS) $(RTL) $(FOUR_STATE_TB) \
 	  > build/four_state/unreset.log; status=$$?; cat build/four_state/unreset.log; \
 	  test $$status -ne 0 && tail -1 build/four_state/unreset.log | grep -q '^four-state rtl-unreset FAIL: [1-9]'
+
+# the same checks on the routed netlist, for the whole sign-off
+.PHONY: scan-sim-final four-state-final
+scan-sim-final: build/final/rebun_tlp.v
+	$(MAKE) --no-print-directory scan-sim PLACED_NETLIST=build/final/rebun_tlp.v
+
+four-state-final: build/final/rebun_tlp.v
+	$(MAKE) --no-print-directory four-state-netlist PLACED_NETLIST=build/final/rebun_tlp.v

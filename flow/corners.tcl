@@ -1,0 +1,20 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+
+# the register file has one typical view, which serves at every corner under its own 10% derate
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [dict get {slow SS typical TT fast FF} $corner]
+  foreach name [list \
+    asap7sc7p5t_SEQ_LVT_${suffix}_nldm_220123.lib \
+    asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_LVT_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_LVT_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_LVT_${suffix}_nldm_211120.lib.gz \
+    fakeregfile_128x64.lib] {
+    read_liberty -corner $corner $lib_dir/$name
+  }
+}

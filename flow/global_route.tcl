@@ -1,0 +1,46 @@
+source flow/corners.tcl
+read_db build/cts/repaired.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
+
+# layers
+# clock wires start on M4, so that the tree stays off the crowded pin layers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+file mkdir build/route
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# repair on global routes
+unset_case_analysis [get_ports scan_enable]
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_enable]
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+
+# antennas
+check_antennas
+
+write_db build/route/global.odb
