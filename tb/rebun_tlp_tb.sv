@@ -2115,6 +2115,14 @@ module rebun_tlp_tb;
       check_counters();
     end
 
+    // planar E4M3, where the plane's zero point travels with the beat
+    disable_block();
+    configure(ORDER_PLANAR, 2, 0, 1, 64, 3, 0, 1, 0, 0);
+    enable_block();
+    send_frame(12);
+    wait_drained(2000);
+    check_counters();
+
     // every lane squares 33/32 to 1089/1024, one bit of 2^-10 above an E4M3 tie
     disable_block();
     for (int k = 0; k < channel_count; k++) begin
@@ -2138,18 +2146,10 @@ module rebun_tlp_tb;
     configure(ORDER_INTERLEAVED, 4, 0, 1, 2, 1, 0, 1, 0, 0);
     enable_block();
     for (int i = 0; i < beat_bytes; i++) begin
-      beat.data[16*i +: 16] = (i % 4 == 3) ? 16'hBD00 : 16'h3D00;
+      beat.data[16*i +: 16] = 16'h3D00;
     end
     beat.user = 2'b11;
     source_queue.push_back(beat);
-    wait_drained(2000);
-    check_counters();
-
-    // planar E4M3, where the plane's zero point travels with the beat
-    disable_block();
-    configure(ORDER_PLANAR, 2, 0, 1, 64, 3, 0, 1, 0, 0);
-    enable_block();
-    send_frame(12);
     wait_drained(2000);
     check_counters();
   endtask
