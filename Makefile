@@ -104,7 +104,7 @@ clean:
 # continuous integration
 # The function checks run on the RTL and bench alone; the flow goes to stitched
 # placement and is then held to equivalence, early sign-off and the floorplan.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check signoff-function
 

@@ -33,3 +33,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - not routed
      - 10,158 at synthesis
      - :doc:`r002_four_entries`
+   * - r003
+     - GDS
+     - 0 (+43.3)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers
+     - 10,355 placed
+     - :doc:`r003_first_route`
