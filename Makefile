@@ -119,6 +119,7 @@ signoff-function:
 
 # small pictures for the documents, scaled from the layout pictures
 .PHONY: doc-images
-doc-images: build/picture/placed.png
+doc-images: build/picture/placed.png build/picture/final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
+	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png

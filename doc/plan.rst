@@ -331,3 +331,8 @@ Hierarchy
 ---------
 
 The block is one flat level, so its flat timing is its own timing and no budget is shared between levels.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first whole sign-off run on (record r004). It passes its bench, the mutant draw and the coverage bars, and that run failed only on the power grid, which is not RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded in ``runs/``.

@@ -158,7 +158,7 @@ The testbench takes these readings where the specification leaves a choice:
 * The row start flag is checked only on beats inside a frame.
 * A write to an unmapped address or a read-only register leaves ``STATUS.write_rejected`` clear.
 * Blocks alternate between the two halves from the last core reset.
-* ``STATUS.idle`` follows its definition whether ``CONTROL.enable`` is set or not.
+* ``STATUS.idle`` reads 0 while ``CONTROL.enable`` is set, as the specification states.
 
 Not covered
 -----------
@@ -168,4 +168,15 @@ Not covered
 * ``STALL_CYCLES`` is not compared with an exact count.
 * Counter wrap at 32 bits is not reached.
 * Frames in patch order whose height is not a multiple of P, and geometry with zero width or height, are not sent.
-* Scan shift is not simulated here.
+* Scan shift is not simulated here. The project's scan shift simulation shifts patterns through all twelve chains of the placed and the routed netlist.
+
+Coverage and mutants
+--------------------
+
+The whole sign-off run of record r004 measured 98.9% of the RTL's lines and 97.6% of its branches. The mutant draw of sign-off catches 28 of 30 mutants over all modules and 16 of 20 in control logic with the bench as it stands (the first draw, before the directed cases for the survivors, caught 24 of 30). Four survivors remain. By reading the RTL (no proof was run), none of them can be seen at the ports:
+
+* The load condition of a lane's local scale copy inverted, so that the copy loads while the block is enabled instead of while it is disabled. The table cannot change while the block is enabled, so the copy holds the same values either way.
+* The bound of the tiny-product test in quantizer stage Q1 moved from an exponent sum of 240 to 242. Products in that range lie below 2^-12 after alignment and reach only the sticky bit, which both paths set.
+* The register port's response gate held open, and a bank's read-capture flag set instead of cleared by reset. Both only reload registers with the values they already hold.
+
+Two control mutants in the conflict queue also survive: an age bit of a newly written slot left unchanged, and one loser forced into the two-loser count, which stalls a beat that the queue could have taken. The first needs three queued words of one bank, which no reference program makes; the second changes only throughput on colliding programs, and the bench does not compare ``STALL_CYCLES`` with an exact count. Both are listed as weaknesses of the bench.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Setup and hold slack are at the SS corner, in the functional mode, against the base period of 1041.6 ps unless the record says otherwise. Before the clock tree the clocks are ideal, and hold is not repaired. Area is the standard-cell area without taps and macros.
+Each row is one run of the flow. Setup and hold slack are at the SS corner, in the functional mode, against the base period of 1041.6 ps unless the record says otherwise. Before the clock tree the clocks are ideal, and hold is not repaired. Area is the standard-cell area without taps and macros. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which sign-off's record check compares later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +42,21 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0 router markers
      - 10,355 placed
      - :doc:`r003_first_route`
+   * - r004
+     - whole sign-off
+     - 0 (+56.0)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,351 placed
+     - :doc:`r004_first_signoff`
+   * - r005
+     - whole sign-off, PASS
+     - 0 (+49.9)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 10,328 placed
+     - :doc:`r005_grid_and_signoff`
