@@ -149,3 +149,18 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - low
      - The plan carries the model's figures and derives the queue depth from the worst program. Four entries are kept.
      - model check "throughput of patch programs at queue depth 4 meets 0.9", bench run workload
+   * - R28
+     - At power-up the register port's request level is random until ``rst_reg_n`` has cleared it, three ``clk_reg`` edges after the pin falls. A core reset of eight ``clk_core`` cycles ends before that, so the core can start an access with random address and data. Found by the four-state run of the placed netlist.
+     - high
+     - The ``rst_core_n`` minimum also covers four ``clk_reg`` cycles, and both pins fall together at power-up.
+     - four-state run of the RTL and of the routed netlist, bench run reset_both at the new minimum
+   * - R29
+     - Chains ending on data flops that no reset clears drive ``scan_out`` unknown in functional mode, while the specification has the scan outputs low there.
+     - medium
+     - Each scan output is fed through an AND with ``scan_enable`` at stitching.
+     - four-state run of the placed and routed netlists, scan shift simulation, floorplan check of the chains
+   * - R30
+     - The drop analysis took each SRAM at 4.7 mW instead of 3 mW, and with M5 and M7 straps at 10.8 and 21.6 um the drop was 4.3%, over the 3% limit.
+     - medium
+     - The SRAM power setting makes each bank 3.00 to 3.03 mW, and the M5 and M7 pitches are halved. The drop is 1.61%.
+     - sign-off checks power and ir, per-SRAM power check (record r005)
