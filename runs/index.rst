@@ -23,7 +23,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - not routed
      - not routed
      - 10,336 at synthesis
-     - :doc:`r001_first_placement`
+     - ``r001_first_placement.rst``
    * - r002
      - detailed placement
      - 0 (+39.8)
@@ -32,7 +32,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - not routed
      - not routed
      - 10,158 at synthesis
-     - :doc:`r002_four_entries`
+     - ``r002_four_entries.rst``
    * - r003
      - GDS
      - 0 (+43.3)
@@ -41,7 +41,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 0 router markers
      - 10,355 placed
-     - :doc:`r003_first_route`
+     - ``r003_first_route.rst``
    * - r004
      - whole sign-off
      - 0 (+56.0)
@@ -50,7 +50,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 0
      - 10,351 placed
-     - :doc:`r004_first_signoff`
+     - ``r004_first_signoff.rst``
    * - r005
      - whole sign-off, PASS
      - 0 (+49.9)
@@ -59,4 +59,4 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 0
      - 10,328 placed
-     - :doc:`r005_grid_and_signoff`
+     - ``r005_grid_and_signoff.rst``
