@@ -59,7 +59,7 @@ The project's own checks on the same layout all passed:
    scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown
    four-state netlist PASS: 0 of 1439 samples with an unknown output (none), 5 register accesses
 
-The 960 MHz base passes sign-off on this layout. The figures rest on the register file's typical-only timing view and on an SRAM power that only Liberty and the power setting give, so the SRAM read and write paths and the drop are estimates, as sign-off notes. The 1.0 GHz timing-ECO revision has not been built. As a first look, the same layout was timed by sign-off's slack check alone at 1000 ps (a scratch configuration, not committed, that set ``CORE_PERIOD`` to 1000 in the functional mode): setup slack +9.5 ps and hold slack +8.2 ps, both modes and all corners passing, so the revision starts from a layout that already meets the faster clock with little margin.
+The 960 MHz base passes sign-off on this layout. ``make signoff`` was then run in a fresh clone of the repository with an empty build folder: it rebuilt a byte-identical final DEF and netlist, gave ``SIGNOFF PASS rebun_tlp: 28 passed`` with ``record`` passing 19 of 19 figures against ``runs/signoff.csv``, and every own check passed (``6 passed, 0 failed``). The figures rest on the register file's typical-only timing view and on an SRAM power that only Liberty and the power setting give, so the SRAM read and write paths and the drop are estimates, as sign-off notes. The 1.0 GHz timing-ECO revision has not been built. As a first look, the same layout was timed by sign-off's slack check alone at 1000 ps (a scratch configuration, not committed, that set ``CORE_PERIOD`` to 1000 in the functional mode): setup slack +9.5 ps and hold slack +8.2 ps, both modes and all corners passing, so the revision starts from a layout that already meets the faster clock with little margin.
 
 .. image:: ../doc/images/final.png
    :width: 600
