@@ -64,3 +64,12 @@ scan-sim-final: build/final/rebun_tlp.v
 
 four-state-final: build/final/rebun_tlp.v
 	$(MAKE) --no-print-directory four-state-netlist PLACED_NETLIST=build/final/rebun_tlp.v
+
+# the clock tree check and the scan shift run on the layout as it stands, with no stage remade
+# Make takes the built files as old, so a copy of the build with new file dates is checked and not rebuilt.
+.PHONY: clock-check-built scan-sim-built
+clock-check-built:
+	$(MAKE) --no-print-directory -o $(FINAL).odb -o $(FINAL).spef clock-check
+
+scan-sim-built:
+	$(MAKE) --no-print-directory -o build/place/placed.odb scan-sim PLACED_NETLIST=$(FINAL).v

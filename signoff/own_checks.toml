@@ -1,0 +1,47 @@
+# clock tree
+[[fault]]
+name = "resistive_clock_root"
+build = "python3 tests/faults/plant.py clock-root build/final/rebun_tlp.spef --net clk_core --factor 1000"
+command = "make --no-print-directory THREADS=4 clock-check-built"
+says = "FAIL func slow: insertion delay"
+needs = ["build/final/rebun_tlp.odb", "build/final/rebun_tlp.spef"]
+
+# slvt share
+[[fault]]
+name = "slvt_half_the_cells"
+build = "python3 tests/faults/plant.py slvt build/final/rebun_tlp.def --every 2"
+command = "python3 scripts/check_vt_share.py build/final/rebun_tlp.def"
+says = "FAIL slvt share"
+needs = ["build/final/rebun_tlp.def"]
+
+# sram power
+# The power report comes from the same sign-off run, which empties its folder first, so the
+# fault reads the SRAM rows of the power report of record r005 instead.
+[[fault]]
+name = "sram_power_not_topped_up"
+build = "python3 tests/faults/plant.py macro-power signoff/rebun_tlp.toml --macro fakeregfile_128x64 --milliwatts 0"
+command = "python3 scripts/check_sram_power.py signoff/rebun_tlp.toml tests/faults/sram_power_r005.tsv"
+says = "FAIL u_tile_store.bank[7].u_bank_memory.u_macro"
+
+# floorplan and scan targets
+[[fault]]
+name = "bank_off_its_row"
+build = "python3 tests/faults/plant.py move-bank build/place/placed.def --master fakeregfile_128x64 --north 10"
+command = "python3 scripts/check_floorplan.py --def build/place/placed.def --chains build/scan/chains.txt"
+says = "3 banks flush with the south core edge"
+needs = ["build/place/placed.def"]
+
+# scan shift
+[[fault]]
+name = "swapped_scan_inputs"
+build = "python3 tests/faults/plant.py swap-scan-inputs build/final/rebun_tlp.v --positions 100 5000"
+command = "make --no-print-directory SIM_THREADS=2 scan-sim-built"
+says = "scan-sim FAIL: chains"
+needs = ["build/final/rebun_tlp.v"]
+
+# four-state run
+[[fault]]
+name = "unreset_operand_count"
+patch = "tests/faults/unreset_operand_count.patch"
+command = "make --no-print-directory SIM_THREADS=2 four-state-rtl"
+says = "four-state rtl FAIL"

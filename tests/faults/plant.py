@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Deliberate test bugs, planted in a copy of the built layout or the sign-off configuration for the sign-off faults."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+
+def rewrite(path, text):
+    # a new file replaces the old one, so a build file that is a link is never written through
+    temporary = Path(f"{path}.fault")
+    temporary.write_text(text)
+    os.replace(temporary, path)
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        sys.exit(f"plant: no {name} section in {path}")
+    return match
+
+
+def clock_root(arguments):
+    text = Path(arguments.spef).read_text()
+    mapped = re.search(rf"^\*(\d+) {re.escape(arguments.net)}$", text, re.M)
+    name = rf"\*{mapped.group(1)}" if mapped else re.escape(arguments.net)
+    net = re.search(rf"^\*D_NET {name} ", text, re.M)
+    end = text.find("\n*END", net.end()) if net else -1
+    resistors = text.find("\n*RES\n", net.end(), end) if net else -1
+    if resistors < 0:
+        sys.exit(f"plant: no resistors of {arguments.net} in {arguments.spef}")
+    start = resistors + len("\n*RES\n")
+
+    def scale(line):
+        fields = line.group(0).split()
+        fields[3] = f"{float(fields[3]) * arguments.factor:g}"
+        return " ".join(fields)
+
+    scaled, count = re.subn(r"^\d+ \S+ \S+ \S+$", scale, text[start:end + 1], flags=re.M)
+    if not count:
+        sys.exit(f"plant: no resistors of {arguments.net} in {arguments.spef}")
+    rewrite(arguments.spef, text[:start] + scaled + text[end + 1:])
+    print(f"plant: {count} resistors of {arguments.net} scaled by {arguments.factor:g}")
+
+
+def slvt(arguments):
+    text = Path(arguments.def_file).read_text()
+    components = section(text, "COMPONENTS", arguments.def_file)
+    lines = components.group(1).split("\n")
+    changed = 0
+    for index, line in enumerate(lines):
+        if index % arguments.every == 0 and re.match(r"\s*- \S+ (?!TAPCELL|FILLER|DECAP)\S+_ASAP7_75t_L ", line):
+            lines[index] = re.sub(r"_ASAP7_75t_L ", "_ASAP7_75t_SL ", line, count=1)
+            changed += 1
+    if not changed:
+        sys.exit(f"plant: no LVT cell in {arguments.def_file}")
+    rewrite(arguments.def_file, text[:components.start(1)] + "\n".join(lines) + text[components.end(1):])
+    print(f"plant: {changed} cells set to SLVT masters")
+
+
+def move_bank(arguments):
+    text = Path(arguments.def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = section(text, "COMPONENTS", arguments.def_file)
+    bank = re.search(rf"^(\s*- \S+ {arguments.master} \+ (?:FIXED|PLACED) \( \S+ )(\S+)( \))",
+                     components.group(1), re.M)
+    if not bank:
+        sys.exit(f"plant: no placed {arguments.master} in {arguments.def_file}")
+    y = int(bank.group(2)) + round(arguments.north * units)
+    start = components.start(1)
+    rewrite(arguments.def_file, text[:start + bank.start(2)] + str(y) + text[start + bank.end(2):])
+    print(f"plant: {bank.group(1).split()[1]} moved {arguments.north} um north")
+
+
+def swap_scan_inputs(arguments):
+    text = Path(arguments.netlist).read_text()
+    inputs = list(re.finditer(r"\.SI\(([^)]*)\)", text))
+    first, second = arguments.positions
+    if len(inputs) <= max(first, second):
+        sys.exit(f"plant: {len(inputs)} scan inputs in {arguments.netlist}")
+    low, high = inputs[first], inputs[second]
+    rewrite(arguments.netlist, text[:low.start(1)] + high.group(1) + text[low.end(1):high.start(1)]
+            + low.group(1) + text[high.end(1):])
+    print(f"plant: scan inputs {low.group(1)} and {high.group(1)} exchanged")
+
+
+def macro_power(arguments):
+    text = Path(arguments.config).read_text()
+    key = re.escape(f"macro_mw.{arguments.macro}")
+    changed, count = re.subn(rf"^({key}\s*=\s*)\S+", rf"\g<1>{arguments.milliwatts:g}", text, flags=re.M)
+    if not count:
+        sys.exit(f"plant: no macro_mw.{arguments.macro} in {arguments.config}")
+    rewrite(arguments.config, changed)
+    print(f"plant: macro_mw.{arguments.macro} set to {arguments.milliwatts:g}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(required=True)
+
+    command = commands.add_parser("clock-root", help="scale the resistors of a clock port's net in a SPEF")
+    command.add_argument("spef")
+    command.add_argument("--net", default="clk_core")
+    command.add_argument("--factor", type=float, default=1000.0)
+    command.set_defaults(plant=clock_root)
+
+    command = commands.add_parser("slvt", help="set SLVT masters on every Nth LVT cell of a DEF")
+    command.add_argument("def_file")
+    command.add_argument("--every", type=int, default=2)
+    command.set_defaults(plant=slvt)
+
+    command = commands.add_parser("move-bank", help="move the first bank of a DEF off its row")
+    command.add_argument("def_file")
+    command.add_argument("--master", default="fakeregfile_128x64")
+    command.add_argument("--north", type=float, default=10.0, help="um")
+    command.set_defaults(plant=move_bank)
+
+    command = commands.add_parser("swap-scan-inputs", help="exchange the scan inputs of two flops of a netlist")
+    command.add_argument("netlist")
+    command.add_argument("--positions", type=int, nargs=2, default=(100, 5000))
+    command.set_defaults(plant=swap_scan_inputs)
+
+    command = commands.add_parser("macro-power", help="set a macro's added power in a sign-off configuration")
+    command.add_argument("config")
+    command.add_argument("--macro", default="fakeregfile_128x64")
+    command.add_argument("--milliwatts", type=float, default=0.0)
+    command.set_defaults(plant=macro_power)
+
+    arguments = parser.parse_args()
+    arguments.plant(arguments)
+
+
+if __name__ == "__main__":
+    main()
