@@ -8,6 +8,8 @@ proc setting {name default} {
 set mode [setting CLOCK_CHECK_MODE func]
 set layout [setting CLOCK_CHECK_LAYOUT build/final/rebun_tlp.odb]
 set parasitics [setting CLOCK_CHECK_SPEF build/final/rebun_tlp.spef]
+set constraints [setting CLOCK_CHECK_SDC constraints/$mode.sdc]
+set extra_libraries [setting CLOCK_CHECK_LIBRARIES ""]
 set max_insertion [setting MAX_INSERTION_PS 350]
 set max_skew [setting MAX_SKEW_PS 80]
 set max_port_spread [setting MAX_PORT_SPREAD_PS 50]
@@ -17,7 +19,11 @@ set failures {}
 # libraries and parasitics by corner
 set corners {slow typical fast}
 source flow/corners.tcl
-foreach file [list $layout $parasitics] {
+# a layout with cells of another flavour needs their libraries too, or its flops of that flavour drop out of the sinks unseen
+foreach file $extra_libraries {
+  source $file
+}
+foreach file [list $layout $parasitics $constraints] {
   if {![file exists $file]} {
     puts "clock check: $file is missing"
     exit 1
@@ -26,7 +32,7 @@ foreach file [list $layout $parasitics] {
 read_db $layout
 read_spef $parasitics
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints
 
 # insertion delay and skew are properties of the tree, so they are read without the OCV derates
 unset_timing_derate

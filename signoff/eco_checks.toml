@@ -1,0 +1,30 @@
+# the revision's own checks, each against a copy of the revision damaged in place
+# the targets have no layout prerequisites, so nothing is rebuilt in the copy.
+
+[[fault]]
+name = "eco_touch_over_budget"
+build = "python3 tests/faults/eco_damage.py resize build/eco/final/rebun_tlp.def --percent 5"
+command = "make --no-print-directory eco-touch"
+says = "eco-touch FAIL"
+needs = ["build/final/rebun_tlp.def", "build/eco/final/rebun_tlp.def"]
+
+[[fault]]
+name = "eco_moved_macro"
+build = "python3 tests/faults/eco_damage.py move-macro build/eco/final/rebun_tlp.def"
+command = "make --no-print-directory eco-fixed"
+says = "differs: macro"
+needs = ["build/final/rebun_tlp.def", "build/eco/final/rebun_tlp.def"]
+
+[[fault]]
+name = "eco_deleted_strap"
+build = "python3 tests/faults/eco_damage.py delete-strap build/eco/final/rebun_tlp.def"
+command = "make --no-print-directory eco-fixed"
+says = "VDD wiring missing from the revision: 1"
+needs = ["build/final/rebun_tlp.def", "build/eco/final/rebun_tlp.def"]
+
+[[fault]]
+name = "eco_inverted_gate"
+build = "python3 tests/faults/eco_damage.py invert-gate build/eco/final/rebun_tlp.v"
+command = "make --no-print-directory eco-equiv"
+says = "eco-equiv FAIL: exit 1"
+needs = ["build/final/rebun_tlp.v", "build/eco/final/rebun_tlp.v"]
