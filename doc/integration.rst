@@ -1,88 +1,198 @@
 Rebun-TLP integration notes
 ===========================
 
-Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification, and the internal design in the Rebun-TLP implementation plan.
+Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in two revisions. The base runs ``clk_core`` at 1041.6 ps (960 MHz) and is signed off (record r005). The timing-ECO revision runs it at 1000 ps (1.0 GHz) and has not been measured yet, so its figures below are left open.
+
+Deliverables
+------------
+
+``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes both once the revision's layout is built. Each folder also holds ``SHA256SUMS`` of its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rebun_tlp.gds``
+     - layout. The eight SRAM macros have no layout and stay empty cells, which the chip's GDS merge must fill or keep as black boxes.
+   * - ``rebun_tlp.odb``, ``rebun_tlp.def``
+     - routed database and DEF
+   * - ``rebun_tlp.v``
+     - routed netlist without taps, fillers and decaps
+   * - ``rebun_tlp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics. ASAP7 has one set of extraction rules, so the three files are copies of one extraction.
+   * - ``rebun_tlp.lef``
+     - abstract
+   * - ``rebun_tlp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, each written in a session with its corner alone, from the functional SDC without its driving cells
+   * - ``func.sdc`` (base) or ``func_eco.sdc`` (revision), ``shift.sdc``, ``common.sdc``
+     - the block's constraints by mode. ``common.sdc`` sources the sign-off tool's port-budget procedures, so it reads only where those are installed.
+
+The Liberty views describe the functional mode. The views carry the block's insertion delay in every arc and its on-chip variation in the setup and hold arcs, but the clock-to-output arcs carry no derate. A parent must therefore apply the block's derates (5% early and late on cell and net delays) to delays and not to timing checks.
+
+Outline and pins
+----------------
+
+The outline is 197.64 um by 125.28 um, and the core sits 2.16 um inside it on every side. Signal pins are on the outline, 0.024 um wide and 0.084 um deep, with bit 0 of every bus at the south or west end. No pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um from the southwest corner)
+   * - west
+     - ``clk_core``, ``rst_core_n``
+     - M4
+     - 3.18, 4.14
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``
+     - M4
+     - 6.16 to 6.83
+   * - west
+     - ``s_axis_tdata``
+     - M4
+     - 7.07 to 122.12, at 0.192 or 0.24 um pitch
+   * - south
+     - ``clk_reg``, ``rst_reg_n``
+     - M5
+     - 3.18, 4.14
+   * - south
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_error``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - M5
+     - 6.16 to 38.03
+   * - south
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - M5
+     - 38.41 to 47.63
+   * - east
+     - ``operand_valid``, ``operand_ready``, ``operand_last``, ``operand_frame_end``
+     - M4
+     - 3.18 to 4.52
+   * - east
+     - ``operand_data``
+     - M4
+     - 5.00 to 122.12, at 0.432 or 0.48 um pitch
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on M1 to M7, and the abstract blocks M1 to M7 over the whole outline. The parent may route over the block on M8 and M9 only, and reaches each signal pin at the outline on the pin's own layer. The west edge has a pin on every fourth or fifth M4 track (0.048 um pitch) from 6.16 to 122.12 um, so the parent's stream wiring takes most of that edge's M4 tracks up to the outline.
+
+The supply pins are 18 VDD and 18 VSS straps on M7, vertical, 0.544 um wide, running the full height at a pitch of 10.8 um. The VDD straps are centred at x = 8.232 + 10.8 k um and the VSS straps at x = 7.560 + 10.8 k um (k = 0 to 17). The parent grid feeds every strap from M8 at y = 12, 36, 60, 84 and 108 um, which are the sources of the block's drop analysis below. A different feed pitch changes the block's drop and must be analysed again.
 
 Ports and budgets
 -----------------
 
-External delays are given as a share of the clock period and apply in the functional mode. The base release runs ``clk_core`` at 1.0416 ns and the ECO revision at 1.000 ns.
+Every budget is a share of the period of the port's clock, counted from the block's mean clock arrival at its registers. Each input is taken as driven by a BUFx2 cell, clocks and resets included.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Clock
-     - External delay
-     - At 1.0416 ns
+     - Share
+     - Base (1041.6 ps)
+     - Revision (1000 ps)
      - Load
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``
-     - west
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` (in)
      - ``clk_core``
-     - 40% input
-     - 417 ps
-     - 4 fF
-   * - ``s_axis_tready``
-     - west
-     - ``clk_core``
-     - 40% output
-     - 417 ps
-     - 4 fF
-   * - ``operand_data``, ``operand_valid``, ``operand_last``, ``operand_frame_end``
-     - east
-     - ``clk_core``
-     - 50% output
-     - 521 ps
-     - 10 fF
-   * - ``operand_ready``
-     - east
-     - ``clk_core``
-     - 50% input
-     - 521 ps
-     - 4 fF
-   * - ``reg_*``
-     - south, near the clock corner
-     - ``clk_reg``
-     - 45% of 5.0 ns
-     - 2.25 ns
-     - 4 fF
-   * - ``scan_enable``, ``scan_in``, ``scan_out``
-     - south
-     - none in functional mode, both clocks at 10 ns in shift
      - 40%
-     - 4.0 ns in shift
+     - 416.6 ps
+     - 400 ps
+     - 
+   * - ``s_axis_tready`` (out)
+     - ``clk_core``
+     - 40%
+     - 416.6 ps
+     - 400 ps
+     - 4 fF
+   * - ``operand_ready`` (in)
+     - ``clk_core``
+     - 50%
+     - 520.8 ps
+     - 500 ps
+     - 
+   * - ``operand_data``, ``operand_valid``, ``operand_last``, ``operand_frame_end`` (out)
+     - ``clk_core``
+     - 50%
+     - 520.8 ps
+     - 500 ps
+     - 10 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
+     - ``clk_reg``
+     - 45%
+     - 2250 ps
+     - 2250 ps
+     - 
+   * - ``reg_ack``, ``reg_rdata``, ``reg_error`` (out)
+     - ``clk_reg``
+     - 45%
+     - 2250 ps
+     - 2250 ps
+     - 4 fF
+   * - ``scan_enable``, ``scan_in``, ``scan_out`` in shift
+     - both clocks at 10 ns
+     - 40%
+     - 4000 ps
+     - 4000 ps
      - 4 fF
 
-Inputs are characterized as driven by a BUFx2 cell. Every output of the block comes from a flop, and ``s_axis_tready`` does not depend on ``s_axis_tvalid`` and ``operand_valid`` does not depend on ``operand_ready``, so the parent may register either side without a combinational loop. ``scan_out`` is low in functional mode.
+The minimum delay of every port is zero. The outputs come from flops, with ``s_axis_tready`` and ``operand_valid`` passing one gate with the synchronized core reset. ``s_axis_tready`` does not depend on ``s_axis_tvalid``, and ``operand_valid`` does not depend on ``operand_ready``, so the parent may register either side without a combinational loop. ``scan_out`` is low in functional mode. The resets have no budget. Each reaches only the first flop of its synchronizer, and the block bounds that path to 1000 ps.
 
 Clocks
 ------
 
-``clk_core`` and ``rst_core_n`` enter on the west edge at the southwest corner, and ``clk_reg`` and ``rst_reg_n`` on the south edge at the same corner. The two clocks are asynchronous, and every crossing between them is inside the block.
+``clk_core`` enters on the west edge and ``clk_reg`` on the south edge, both at the southwest corner. The two clocks are asynchronous, and every crossing between them is inside the block. Inside, a trunk runs from the corner to the centre of the block and drives the tree below it.
+
+The four copies sit on one clock spine. The parent balances the spine so that its own registers on the stream, operand and register ports are clocked at the block's mean register arrival, since the block's budgets count from there. The arrivals below were measured in the flat timing of the parent check on the base of record r005, with a BUFx2 driving each clock pin. The mean is midway between early and late arrival under the block's derates, over every register (the SRAM clock pins and the clock gates excluded). The reference register is the register nearest that mean, from which the block's SDC counts its budgets, late for maximum and early for minimum delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period
-     - Insertion delay in the block
-     - Skew in the block
+     - Corner
+     - Mean arrival (ps)
+     - Reference register, early and late (ps)
+     - Revision
    * - ``clk_core``
-     - 1.0416 ns (base), 1.000 ns (ECO)
-     - at most 350 ps
-     - at most 80 ps
+     - SS
+     - 269.4
+     - 245.4, 293.5
+     - to be measured
+   * - ``clk_core``
+     - TT
+     - 204.1
+     - 186.9, 221.4
+     - to be measured
+   * - ``clk_core``
+     - FF
+     - 167.3
+     - 152.9, 181.7
+     - to be measured
    * - ``clk_reg``
-     - 5.0 ns
-     - as built, reported per release
-     - as built
+     - SS
+     - 106.3
+     - 95.6, 117.4
+     - to be measured
+   * - ``clk_reg``
+     - TT
+     - 78.0
+     - 71.0, 84.8
+     - to be measured
+   * - ``clk_reg``
+     - FF
+     - 62.0
+     - 56.7, 67.3
+     - to be measured
 
-The four copies sit on one clock spine. The parent balances the spine to the block's insertion delay, which is reported for every release at each corner, so that the port registers of all four copies meet the preprocessor and the operand buffer within the same budget. The port registers are held within 50 ps of the block's mean insertion. In scan shift both clock ports run at 10 ns.
+The BUFx2 and the wire to the first cell behind the pin take 7.4 to 9.8 ps of the ``clk_core`` figures at SS, and 13.4 to 16.4 ps of the ``clk_reg`` figures. The clock check of record r005 puts the latest ``clk_core`` sink at 293.0 ps with 34.2 ps of skew at SS, 221.5 and 25.7 ps at TT, and 181.5 and 21.8 ps at FF. Port registers lie within 14.4 ps of the mean at SS. In scan shift both clock ports run at 10 ns.
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time, apart or together, without regard to the clocks. Each is synchronized inside the block on both edges.
+Both resets are active low and may be asserted and released at any time, apart or together, without regard to the clocks. The Rebun-TLP interface specification (section Resets) gives their behaviour, and its minimum low times are these.
 
 .. list-table::
    :header-rows: 1
@@ -92,24 +202,140 @@ Both resets are active low and may be asserted and released at any time, apart o
      - Parent's duty
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles and 4 ``clk_reg`` cycles
-     - keep both clocks running for the whole low time, and at power-up assert it together with ``rst_reg_n``
+     - keep both clocks running for the whole low time
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
      - keep both clocks running for the whole low time, and repeat any register access that was in flight
 
-A stream beat accepted in the two to three cycles after ``rst_core_n`` falls is lost, so the preprocessor must treat a core reset as the end of the frame it was sending and restart with a frame start after software sets ``CONTROL.enable`` again. The operand consumer must discard a partly received block when it sees the reset, since the block's remaining beats are not sent. Bank contents and tables are kept through both resets and are undefined after power-up until written.
+At power-up both pins must be low together, each for its minimum time, with both clocks running. A stream beat accepted in the two to three cycles after ``rst_core_n`` falls is lost, so the preprocessor must treat a core reset as the end of the frame it was sending and restart with a frame start once software sets ``CONTROL.enable`` again. The operand consumer must discard a partly received block when it sees the reset. Bank contents and tables are kept through both resets and are undefined after power-up until written.
 
 Register port
 -------------
 
-The register port is a four-phase level handshake on ``clk_reg``. The initiator drives address, write and data with ``reg_req`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, waits for ``reg_ack`` to fall and may start the next access one cycle later. An access takes about three ``clk_reg`` cycles and three ``clk_core`` cycles for each phase. Software must clear ``CONTROL.enable`` and wait for ``STATUS.idle`` before writing the tables or the frame registers, because such writes are otherwise refused with ``reg_error``.
+The register port is a four-phase level handshake on ``clk_reg``, and the registers, their addresses and fields are given in the Rebun-TLP interface specification (sections Handshake and Registers). An access takes about three ``clk_reg`` cycles and three ``clk_core`` cycles for each phase. Software must clear ``CONTROL.enable`` and wait for ``STATUS.idle`` before writing the tables or the frame registers, because such writes are otherwise refused with ``reg_error``.
 
-Power
------
+Power and drop
+--------------
 
-The block's supply pins are its M7 straps, and no signal uses a layer above M7. The parent grid feeds every M7 strap from M8 at points 24 um apart along the strap. These points are the sources of the block's static IR drop analysis, which holds the drop within 3% on VDD and on VSS, and the pitch will be refined together with the parent grid. The parent's own drop down to M8 adds to the block's, so the two must share the chip's drop budget.
+The figures come from the sign-off of the base (record r005), at TT and 0.7 V in the bench workload. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW, so the SRAM share and the drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+   * - power in the workload
+     - 57.7 mW
+     - to be measured
+   * - of which the eight SRAMs
+     - 24.1 mW
+     - to be measured
+   * - of which the clock network
+     - 8.6 mW
+     - to be measured
+   * - of which leakage
+     - 1.1 mW
+     - to be measured
+   * - static drop, worst rail
+     - 1.61% (11.3 mV), limit 3%
+     - to be measured
+
+Four copies take about 231 mW in the workload. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----
 
-Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Eleven chains run on ``clk_core`` and are balanced to within one flop, and one runs on ``clk_reg``. The chain of each clock and the chain lengths are set by the first scan insertion and delivered with the netlist. ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
+Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Chains 0 to 10 run on ``clk_core`` and hold 1,095 or 1,096 flops each, and chain 11 runs on ``clk_reg`` with 86 flops (record r005). ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
+
+Parent check
+------------
+
+``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the revision's functional mode file with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
+
+The flat side reads the routed netlist, its SPEF and the block's own SDC. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On the base of record r005 the check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS setup, view and flat (ps)
+     - Difference (ps)
+     - FF hold, view and flat (ps)
+     - Difference (ps)
+   * - ``s_axis`` inputs (515)
+     - 182.8, 182.7
+     - +0.0
+     - 14.0, 14.2
+     - -0.2
+   * - ``s_axis_tready``
+     - 236.1, 257.4
+     - -21.4, credit 20.6
+     - 54.3, 66.5
+     - -12.2, credit 12.3
+   * - operand outputs (259)
+     - 216.2, 237.5
+     - -21.3, credit 20.6
+     - 20.0, 26.8
+     - -6.8, credit 7.0
+   * - ``operand_ready``
+     - 103.3, 103.2
+     - +0.0
+     - 21.2, 21.4
+     - -0.2
+   * - ``reg_*`` inputs (50)
+     - 2372.8, 2372.7
+     - +0.1
+     - 9.6, 9.9
+     - -0.4
+   * - ``reg_*`` outputs (34)
+     - 2399.7, 2409.0
+     - -9.3, credit 8.9
+     - 35.0, 39.0
+     - -4.0
+   * - ``scan_in``, ``scan_enable`` (13)
+     - 364.9, 364.8
+     - +0.1
+     - 15.4, 15.8
+     - -0.4
+
+Inputs agree within 0.4 ps. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 21.4 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same run was within 5 ps, or within the credit, in every group. With the derates left out of the parent, the same views read the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS. The shift mode has no views and was not compared, and the revision has not been checked yet.
+
+Base and revision
+-----------------
+
+The revision is a timing ECO of the base layout. Its sign-off holds its ports, pin order, outline, logic and clock tree to the base, so the abstract, the pins and the register map above serve for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Revision
+   * - ``clk_core`` period
+     - 1041.6 ps
+     - 1000 ps
+   * - ``clk_core`` setup uncertainty
+     - 31.25 ps (3%)
+     - 31.25 ps
+   * - functional SDC
+     - ``func.sdc``
+     - ``func_eco.sdc``
+   * - cells
+     - LVT only
+     - LVT, with SLVT where the ECO swaps threshold voltage
+   * - setup slack, func SS
+     - +49.9 ps (record r005)
+     - to be measured
+   * - hold slack, func FF
+     - +8.2 ps (record r005)
+     - to be measured
+   * - mean ``clk_core`` arrival at SS
+     - 269.4 ps
+     - to be measured
+   * - power in the workload, static drop
+     - 57.7 mW, 1.61%
+     - to be measured
+   * - parent check
+     - passed
+     - to be measured

@@ -1,20 +1,36 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set corner $::env(VIEW_CORNER)
+set layout [setting VIEW_LAYOUT build/final/rebun_tlp.odb]
+set parasitics [setting VIEW_SPEF build/final/rebun_tlp.spef]
+set constraints [setting VIEW_SDC constraints/func.sdc]
+set view_dir [setting VIEW_DIR build/views]
+set extra_libraries [setting VIEW_LIBRARIES ""]
+
 set corners [list $corner]
 source flow/corners.tcl
-read_db build/final/rebun_tlp.odb
-read_spef build/final/rebun_tlp.spef
+foreach file $extra_libraries {
+  source $file
+}
+read_db $layout
+read_spef $parasitics
 set ::clock_tree_built 1
 
 # a timing model counts a port's driving cell into every arc, so the views are written without the drivers
 rename set_driving_cell set_driving_cell_of_the_sdc
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $constraints
 
-file mkdir build/views
+file mkdir $view_dir
 set suffix [dict get {slow SS typical TT fast FF} $corner]
-write_timing_model -corner $corner -library_name rebun_tlp_$suffix build/views/rebun_tlp_$suffix.lib
+write_timing_model -corner $corner -library_name rebun_tlp_$suffix $view_dir/rebun_tlp_$suffix.lib
 
 # the abstract once, with the slow corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/views/rebun_tlp.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/rebun_tlp.lef
 }

@@ -9,9 +9,8 @@ STAMP_global_route := flow/global_route.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 STAMP_detail_route := flow/detail_route.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 STAMP_finish := flow/finish.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 STAMP_gds := flow/gds.py
-STAMP_views := flow/views.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 
-.PHONY: cts route final gds picture-final clock-check signoff signoff-run vt-share sram-power views handoff
+.PHONY: cts route final gds picture-final clock-check signoff signoff-run vt-share sram-power
 
 # clock tree, then repair against the built tree
 cts: build/cts/repaired.odb
@@ -72,23 +71,3 @@ vt-share: $(FINAL).def
 
 sram-power:
 	python3 scripts/check_sram_power.py signoff/rebun_tlp.toml build/signoff/power/instances.tsv
-
-# hand-off views: LEF abstract and one Liberty timing model per corner, each corner in a session of its own
-# because a session with several corners loaded gives every view the slow clock-to-output
-views: build/views/rebun_tlp_SS.lib build/views/rebun_tlp_TT.lib build/views/rebun_tlp_FF.lib
-build/views/rebun_tlp_SS.lib: $(FINAL).odb $(FINAL).spef build/stamps/views.sha
-	mkdir -p build/views
-	VIEW_CORNER=slow $(call run_layout,flow/views.tcl,build/views/views_slow.log)
-build/views/rebun_tlp_TT.lib: $(FINAL).odb $(FINAL).spef build/stamps/views.sha
-	mkdir -p build/views
-	VIEW_CORNER=typical $(call run_layout,flow/views.tcl,build/views/views_typical.log)
-build/views/rebun_tlp_FF.lib: $(FINAL).odb $(FINAL).spef build/stamps/views.sha
-	mkdir -p build/views
-	VIEW_CORNER=fast $(call run_layout,flow/views.tcl,build/views/views_fast.log)
-
-# everything chip integration takes: GDS, DEF, netlist, SPEF, LEF, Liberty by corner and the SDC by mode
-handoff: $(FINAL).gds views
-	mkdir -p build/handoff
-	cp $(FINAL).gds $(FINAL).def $(FINAL).v $(FINAL).spef build/views/rebun_tlp.lef build/views/rebun_tlp_*.lib build/handoff/
-	cp $(CONSTRAINTS) build/handoff/
-	ls -l build/handoff

@@ -1,0 +1,53 @@
+module rebun_tlp_parent (
+  input          clk_core,
+  input          rst_core_n,
+  input          clk_reg,
+  input          rst_reg_n,
+  input  [511:0] s_axis_tdata,
+  input          s_axis_tvalid,
+  output         s_axis_tready,
+  input  [1:0]   s_axis_tuser,
+  output [255:0] operand_data,
+  output         operand_valid,
+  input          operand_ready,
+  output         operand_last,
+  output         operand_frame_end,
+  input          reg_req,
+  output         reg_ack,
+  input          reg_write,
+  input  [15:0]  reg_addr,
+  input  [31:0]  reg_wdata,
+  output [31:0]  reg_rdata,
+  output         reg_error,
+  input          scan_enable,
+  input  [11:0]  scan_in,
+  output [11:0]  scan_out
+);
+
+  rebun_tlp u_block (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tuser(s_axis_tuser),
+    .operand_data(operand_data),
+    .operand_valid(operand_valid),
+    .operand_ready(operand_ready),
+    .operand_last(operand_last),
+    .operand_frame_end(operand_frame_end),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
