@@ -1,6 +1,8 @@
 include tools/tools.mk
 include mk/backend.mk
 include mk/checks.mk
+include mk/handoff.mk
+include mk/eco_checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
