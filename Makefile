@@ -3,6 +3,7 @@ include mk/backend.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
+include mk/eco.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
