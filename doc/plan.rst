@@ -221,6 +221,8 @@ Floorplan
 
 The block is about 1.6:1, wide along the data flow, at 48% starting utilization.
 
+The outline was sized once, from the scan netlist of the first synthesis with four descriptor entries (record r002), and is fixed from then on. That netlist holds 8,841.7 um\ :sup:`2` of standard cells with every flop counted at the size of its scan twin, 2,247.2 um\ :sup:`2` of macros and about 117.6 um\ :sup:`2` of taps. At 48% utilization this is 23,347 um\ :sup:`2` of core, which at 1.6:1 rounds up to 3,580 sites by 448 rows, a core of 193.32 um by 120.96 um. A margin of 2.16 um on each side gives a die of 197.64 um by 125.28 um (24,760 um\ :sup:`2`), within the specification's outline goal of 24,800 um\ :sup:`2`. The floorplan script holds the site and row counts as fixed figures, so a later netlist cannot move the outline, and the base and the 1.0 GHz revision share it.
+
 .. list-table::
    :header-rows: 1
 

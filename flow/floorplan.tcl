@@ -9,49 +9,18 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set tech_units [$block getDefUnits]
 
-# core size from the scan netlist
-# flops are counted at the size of their scan twin, because the swap follows the floorplan.
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($tech_units * $tech_units)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-    continue
-  }
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_L$} [$master getName] -> drive]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_L]
-    set area [expr {[$twin getWidth] * [$twin getHeight] / double($tech_units * $tech_units)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-
-set utilization 0.48
-set aspect 1.6
+# outline
+# the core was sized once, from the first scan netlist at 48% utilization and 1.6:1, and is held fixed
+# from then on, so that a later netlist cannot move the outline.
 set site_width 0.054
 set row_height 0.27
-set tap_distance 25.0
-set tap_area [expr {0.108 * $row_height}]
-
-# taps are estimated from the row count and the tap pitch, then the outline is solved once more with them.
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-  set core_width [expr {sqrt($core_area * $aspect)}]
-  set core_height [expr {$core_width / $aspect}]
-  set rows [expr {int(ceil($core_height / $row_height))}]
-  set tap_estimate [expr {$rows * (floor($core_width / $tap_distance) + 2) * $tap_area}]
-}
-set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+set sites 3580
+set rows 448
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+set tap_distance 25.0
 
 set margin 2.16
 set core_x0 $margin
@@ -63,7 +32,6 @@ set die_y1 [expr {$core_y1 + $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_x1 $die_y1]
 
 # banks
@@ -80,6 +48,12 @@ set pair_width [expr {2 * $macro_width + $channel}]
 set bank_x0 [expr {$core_x1 - $east_band - 2 * $pair_width}]
 set bank_x0 [expr {$core_x0 + round(($bank_x0 - $core_x0) / $site_width) * $site_width}]
 
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 if {[llength $macros] != 8} {
   error "floorplan: expected eight banks, found [llength $macros]"

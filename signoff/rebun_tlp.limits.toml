@@ -72,3 +72,7 @@ min = 0.9
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 24800
