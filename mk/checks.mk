@@ -64,3 +64,15 @@ scan-sim-final: build/final/rebun_tlp.v
 
 four-state-final: build/final/rebun_tlp.v
 	$(MAKE) --no-print-directory four-state-netlist PLACED_NETLIST=build/final/rebun_tlp.v
+
+# repair buffers by cause: each buffer's class, then the hold misses of the bare paths at each mode and corner
+.PHONY: hold-causes
+HOLD_CAUSES_LAYOUT ?= build/final/rebun_tlp.odb
+HOLD_CAUSES_SPEF ?= build/final/rebun_tlp.spef
+hold-causes:
+	mkdir -p build/hold_causes
+	for mode in func shift; do for corner in fast slow; do \
+	  HOLD_CAUSES_MODE=$$mode HOLD_CAUSES_CORNER=$$corner HOLD_CAUSES_LAYOUT=$(HOLD_CAUSES_LAYOUT) HOLD_CAUSES_SPEF=$(HOLD_CAUSES_SPEF) \
+	    $(call run_layout,scripts/hold_causes.tcl,build/hold_causes/$${mode}_$$corner.log) || exit 1; \
+	done; done
+	python3 scripts/hold_causes.py build/hold_causes | tee build/hold_causes/summary.txt
