@@ -24,7 +24,11 @@ report_tns -min -digits 1
 unset_case_analysis [get_ports scan_enable]
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
+# of them does the work of several plain buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8 -hold_missed_only
+set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_enable]
 global_connect
 detailed_placement

@@ -41,43 +41,78 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock_net]
   if {![dict exists $domains $root]} {
     error "scan stitch: [$inst getName] is clocked from '$root', which has no chain"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  dict lappend domains $root [list $inst [expr {$x / double($units)}] [expr {$y / double($units)}] [$clock_net getName]]
 }
 
 # order within a chain
-# each chain is a vertical stripe of flops, walked in bands of about 40 flops that alternate in direction.
-proc snake {flops} {
-  set ordered {}
-  set band_size 40
-  set by_y [lsort -real -index 2 $flops]
-  set forward 1
-  for {set start 0} {$start < [llength $by_y]} {incr start $band_size} {
-    set band [lsort -real -index 1 [lrange $by_y $start [expr {$start + $band_size - 1}]]]
-    if {!$forward} {
-      set band [lreverse $band]
+# flops of one clock gate follow each other, so that shift paths rarely join two gated branches, whose
+# skew falls on hold. The gate groups are taken in vertical stripes of about one chain each, from south
+# to north and back, and each group from one end to the other in the same direction.
+proc by_gate_group {flops stripes} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
     }
-    lappend ordered {*}$band
-    set forward [expr {!$forward}]
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] [llength $members]]
+  }
+
+  set stripe_size [expr {double([llength $flops]) / $stripes}]
+  set ordered {}
+  set stripe {}
+  set filled 0
+  set stripe_count 0
+  set last [expr {[llength $centres] - 1}]
+  set centres [lsort -real -index 1 $centres]
+  for {set index 0} {$index <= $last} {incr index} {
+    set centre [lindex $centres $index]
+    lappend stripe $centre
+    incr filled [lindex $centre 3]
+    if {$filled < $stripe_size * ($stripe_count + 1) && $index < $last} {
+      continue
+    }
+    set northward [expr {$stripe_count % 2 == 0}]
+    set stripe [lsort -real -index 2 $stripe]
+    if {!$northward} {
+      set stripe [lreverse $stripe]
+    }
+    foreach group $stripe {
+      set members [lsort -real -index 2 [dict get $groups [lindex $group 0]]]
+      if {!$northward} {
+        set members [lreverse $members]
+      }
+      lappend ordered {*}$members
+    }
+    set stripe {}
+    incr stripe_count
   }
   return $ordered
 }
 
 # eleven chains on clk_core, balanced within one flop, and chain 11 on clk_reg
 set chains {}
-set core_flops [lsort -real -index 1 [dict get $domains clk_core]]
+set core_flops [by_gate_group [dict get $domains clk_core] 11]
 set count [llength $core_flops]
 set start 0
 for {set chain 0} {$chain < 11} {incr chain} {
   set length [expr {$count / 11 + ($chain < $count % 11 ? 1 : 0)}]
-  lappend chains [snake [lrange $core_flops $start [expr {$start + $length - 1}]]]
+  lappend chains [lrange $core_flops $start [expr {$start + $length - 1}]]
   incr start $length
 }
-lappend chains [snake [dict get $domains clk_reg]]
+lappend chains [by_gate_group [dict get $domains clk_reg] 1]
 
 # a chain must not end on the first stage of a synchronizer, so such a flop trades places with the one before it.
 set stitched {}
