@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 # order within a chain
 # flops of one clock gate follow each other, so that shift paths rarely join two gated branches, whose
 # skew falls on hold. The gate groups are taken in vertical stripes of about one chain each, from south
-# to north and back, and each group from one end to the other in the same direction.
+# to north and back, and within a group each next flop is the nearest one left.
 proc by_gate_group {flops stripes} {
   set groups {}
   foreach flop $flops {
@@ -90,11 +90,27 @@ proc by_gate_group {flops stripes} {
       set stripe [lreverse $stripe]
     }
     foreach group $stripe {
-      set members [lsort -real -index 2 [dict get $groups [lindex $group 0]]]
-      if {!$northward} {
-        set members [lreverse $members]
+      set members [dict get $groups [lindex $group 0]]
+      if {[llength $ordered] == 0} {
+        set members [lsort -real -index 2 $members]
+        set here [lrange [lindex $members 0] 1 2]
       }
-      lappend ordered {*}$members
+      while {[llength $members] > 0} {
+        set nearest 0
+        set best Inf
+        for {set candidate 0} {$candidate < [llength $members]} {incr candidate} {
+          set flop [lindex $members $candidate]
+          set distance [expr {abs([lindex $flop 1] - [lindex $here 0]) + abs([lindex $flop 2] - [lindex $here 1])}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $candidate
+          }
+        }
+        set flop [lindex $members $nearest]
+        lappend ordered $flop
+        set here [lrange $flop 1 2]
+        set members [lreplace $members $nearest $nearest]
+      }
     }
     set stripe {}
     incr stripe_count
