@@ -76,3 +76,12 @@ hold-causes:
 	    $(call run_layout,scripts/hold_causes.tcl,build/hold_causes/$${mode}_$$corner.log) || exit 1; \
 	done; done
 	python3 scripts/hold_causes.py build/hold_causes | tee build/hold_causes/summary.txt
+
+# the worst setup endpoints at the slow corner, overall and by group of paths
+.PHONY: worst-endpoints
+WORST_SDC ?= constraints/func.sdc
+WORST_NAME ?= func
+worst-endpoints:
+	mkdir -p build/worst
+	WORST_SDC=$(WORST_SDC) $(call run_layout,scripts/worst_endpoints.tcl,build/worst/$(WORST_NAME).log)
+	sed -n '/^worst/,$$p' build/worst/$(WORST_NAME).log
