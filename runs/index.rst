@@ -60,3 +60,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 10,328 placed
      - ``r005_grid_and_signoff.rst``
+   * - r006
+     - whole sign-off (record figures moved)
+     - 0 (+61.1)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 9,794 placed
+     - ``r006_hold_at_cause.rst``
