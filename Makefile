@@ -126,3 +126,18 @@ doc-images: build/picture/placed.png build/picture/final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
 	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png
+
+# sign-off of both revisions
+# the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+.PHONY: signoff signoff-run signoff-run-eco
+SIGNOFF_FLAGS ?=
+signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds
+	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
+	  signoff-run-eco eco-own-checks
+
+signoff-run:
+	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
+
+signoff-run-eco:
+	signoff run signoff/rebun_tlp_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco

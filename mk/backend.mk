@@ -10,7 +10,7 @@ STAMP_detail_route := flow/detail_route.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 STAMP_finish := flow/finish.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
 STAMP_gds := flow/gds.py
 
-.PHONY: cts route final gds picture-final clock-check signoff signoff-run vt-share sram-power
+.PHONY: cts route final gds picture-final clock-check vt-share sram-power
 
 # clock tree, then repair against the built tree
 cts: build/cts/repaired.odb
@@ -58,13 +58,6 @@ clock-check: $(FINAL).odb $(FINAL).spef
 	    $(call run_layout,scripts/check_clock_tree.tcl,build/clock_check/$$mode.log) || exit 1; \
 	  grep -E "^(mode|func|shift|clock check|FAIL)" build/clock_check/$$mode.log; \
 	done
-
-signoff: $(FINAL).def $(FINAL).gds
-	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final
-
-# the whole sign-off run; an open item keeps it passing, a failure fails it
-signoff-run:
-	signoff run signoff/rebun_tlp.toml --out build/signoff
 
 vt-share: $(FINAL).def
 	python3 scripts/check_vt_share.py $(FINAL).def
