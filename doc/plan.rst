@@ -338,3 +338,13 @@ RTL freeze
 ----------
 
 The RTL is frozen from the first whole sign-off run on (record r004). It passes its bench, the mutant draw and the coverage bars, and that run failed only on the power grid, which is not RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded in ``runs/``.
+
+Frozen base
+-----------
+
+The base's logic, clock tree, macro placement, pins, outline and power grid are frozen from record r006 on. The frozen database and netlist are rebuilt by ``make final gds`` at commit 67f4b23, the last commit that changed an input of the base (RTL, synthesis script, constraints of the base, layout scripts), or at any later commit that leaves those inputs as they are. It writes ``build/final/rebun_tlp.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, from which the 1.0 GHz revision starts. The build is deterministic at the fixed thread count: a second build of the same commit gave a byte-identical DEF and netlist.
+
+Timing-ECO revision
+-------------------
+
+The 1.0 GHz revision is a timing ECO on the frozen base's routed database, with no RTL change. Its functional mode runs ``clk_core`` at 1000 ps with 31.25 ps of setup uncertainty. Three percent of 1000 ps would be 30 ps, below the specification's floor of 31.25 ps for ``clk_core``, so the floor is kept and the uncertainty is slightly more than 3% of the period. Port budgets keep their shares of the period (40% for the stream port, 50% for the operand port), and the shift mode is unchanged. Each round may only swap a cell to another flavour or size of the same function, add buffers and move cells, on at most 4% of the base's instances, with at most 32% of the cells SLVT. A round saves its database under ``build/eco``, and ``eco/`` holds one script and one note for each round. The revision has its own sign-off configuration, which holds the ports, logic, clock tree, pins, pin order and outline to the frozen base and proves its netlist equal to the base's final netlist.
