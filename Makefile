@@ -122,10 +122,11 @@ signoff-function:
 
 # small pictures for the documents, scaled from the layout pictures
 .PHONY: doc-images
-doc-images: build/picture/placed.png build/picture/final.png
+doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
 	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png
+	convert build/picture/eco_final.png -resize 700x -colors 64 PNG8:doc/images/eco_final.png
 
 # sign-off of both revisions
 # the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks.

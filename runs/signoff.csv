@@ -16,3 +16,20 @@ rebun_tlp,setup_slack_ns,0.049853
 rebun_tlp,synth_cells,52788
 rebun_tlp,timed_endpoints,52422
 rebun_tlp,wire_length_um,399623
+rebun_tlp_eco,bench_patch_beats_per_cycle,1
+rebun_tlp_eco,bench_workload_end_ns,7348
+rebun_tlp_eco,bench_workload_start_ns,1589
+rebun_tlp_eco,bench_write_latency_cycles,10
+rebun_tlp_eco,cell_area_um2,9793.65
+rebun_tlp_eco,core_area_um2,23384
+rebun_tlp_eco,die_area_um2,24760.3
+rebun_tlp_eco,excepted_endpoints,5820
+rebun_tlp_eco,exceptions,8
+rebun_tlp_eco,hold_slack_ns,0.00105
+rebun_tlp_eco,max_delays_ns,1
+rebun_tlp_eco,period_ns,1
+rebun_tlp_eco,power_mw,58.0096
+rebun_tlp_eco,setup_slack_ns,0.026576
+rebun_tlp_eco,synth_cells,59956
+rebun_tlp_eco,timed_endpoints,52422
+rebun_tlp_eco,wire_length_um,409865
