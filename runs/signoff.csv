@@ -3,19 +3,19 @@ rebun_tlp,bench_patch_beats_per_cycle,1
 rebun_tlp,bench_workload_end_ns,7589.93
 rebun_tlp,bench_workload_start_ns,1589.05
 rebun_tlp,bench_write_latency_cycles,10
-rebun_tlp,cell_area_um2,10327.6
+rebun_tlp,cell_area_um2,9793.65
 rebun_tlp,core_area_um2,23384
 rebun_tlp,die_area_um2,24760.3
 rebun_tlp,excepted_endpoints,5820
 rebun_tlp,exceptions,8
-rebun_tlp,hold_slack_ns,0.008234
+rebun_tlp,hold_slack_ns,0.00105
 rebun_tlp,max_delays_ns,1
 rebun_tlp,period_ns,1.0416
-rebun_tlp,power_mw,57.7374
-rebun_tlp,setup_slack_ns,0.049853
+rebun_tlp,power_mw,56.298
+rebun_tlp,setup_slack_ns,0.061124
 rebun_tlp,synth_cells,52788
 rebun_tlp,timed_endpoints,52422
-rebun_tlp,wire_length_um,399623
+rebun_tlp,wire_length_um,409865
 rebun_tlp_eco,bench_patch_beats_per_cycle,1
 rebun_tlp_eco,bench_workload_end_ns,7348
 rebun_tlp_eco,bench_workload_start_ns,1589
