@@ -1,12 +1,12 @@
 Rebun-TLP integration notes
 ===========================
 
-Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in two revisions. The base runs ``clk_core`` at 1041.6 ps (960 MHz) and is signed off (record r005). The timing-ECO revision runs it at 1000 ps (1.0 GHz) and has not been measured yet, so its figures below are left open.
+Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in two revisions. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The timing-ECO revision runs it at 1000 ps (1.0 GHz) and differs from the base layout in six cells. Both passed the whole sign-off (record r007).
 
 Deliverables
 ------------
 
-``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes both once the revision's layout is built. Each folder also holds ``SHA256SUMS`` of its files.
+``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes both. Each folder also holds ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ The outline is 197.64 um by 125.28 um, and the core sits 2.16 um inside it on ev
 Layers and keep-outs
 --------------------
 
-The block routes its signals on M1 to M7, and the abstract blocks M1 to M7 over the whole outline. The parent may route over the block on M8 and M9 only, and reaches each signal pin at the outline on the pin's own layer. The west edge has a pin on every fourth or fifth M4 track (0.048 um pitch) from 6.16 to 122.12 um, so the parent's stream wiring takes most of that edge's M4 tracks up to the outline.
+The block routes its signals on M1 to M7, and the abstract blocks M1 to M7 over the whole outline, together with the implant layers of the block's threshold voltages (LVTN and LVTP, and in the revision also SLVTN and SLVTP). The parent may route over the block on M8 and M9 only, and reaches each signal pin at the outline on the pin's own layer. The west edge has a pin on every fourth or fifth M4 track (0.048 um pitch) from 6.16 to 122.12 um, so the parent's stream wiring takes most of that edge's M4 tracks up to the outline.
 
 The supply pins are 18 VDD and 18 VSS straps on M7, vertical, 0.544 um wide, running the full height at a pitch of 10.8 um. The VDD straps are centred at x = 8.232 + 10.8 k um and the VSS straps at x = 7.560 + 10.8 k um (k = 0 to 17). The parent grid feeds every strap from M8 at y = 12, 36, 60, 84 and 108 um, which are the sources of the block's drop analysis below. A different feed pitch changes the block's drop and must be analysed again.
 
@@ -146,7 +146,7 @@ Clocks
 
 ``clk_core`` enters on the west edge and ``clk_reg`` on the south edge, both at the southwest corner. The two clocks are asynchronous, and every crossing between them is inside the block. Inside, a trunk runs from the corner to the centre of the block and drives the tree below it.
 
-The four copies sit on one clock spine. The parent balances the spine so that its own registers on the stream, operand and register ports are clocked at the block's mean register arrival, since the block's budgets count from there. The arrivals below were measured in the flat timing of the parent check on the base of record r005, with a BUFx2 driving each clock pin. The mean is midway between early and late arrival under the block's derates, over every register (the SRAM clock pins and the clock gates excluded). The reference register is the register nearest that mean, from which the block's SDC counts its budgets, late for maximum and early for minimum delays.
+The four copies sit on one clock spine. The parent balances the spine so that its own registers on the stream, operand and register ports are clocked at the block's mean register arrival, since the block's budgets count from there. The arrivals below were measured in the flat timing of the parent check on both revisions (record r007), with a BUFx2 driving each clock pin. The mean is midway between early and late arrival under the block's derates, over every register (the SRAM clock pins and the clock gates excluded). The reference register is the register nearest that mean, from which the block's SDC counts its budgets, late for maximum and early for minimum delays.
 
 .. list-table::
    :header-rows: 1
@@ -155,39 +155,64 @@ The four copies sit on one clock spine. The parent balances the spine so that it
      - Corner
      - Mean arrival (ps)
      - Reference register, early and late (ps)
-     - Revision
    * - ``clk_core``
      - SS
-     - 269.4
-     - 245.4, 293.5
-     - to be measured
+     - 265.3
+     - 241.5, 289.2
    * - ``clk_core``
      - TT
-     - 204.1
-     - 186.9, 221.4
-     - to be measured
+     - 201.6
+     - 184.4, 218.8
    * - ``clk_core``
      - FF
-     - 167.3
-     - 152.9, 181.7
-     - to be measured
+     - 165.7
+     - 152.3, 179.1
    * - ``clk_reg``
      - SS
-     - 106.3
-     - 95.6, 117.4
-     - to be measured
+     - 105.4
+     - 94.3, 116.5
    * - ``clk_reg``
      - TT
-     - 78.0
-     - 71.0, 84.8
-     - to be measured
+     - 77.2
+     - 70.3, 84.1
    * - ``clk_reg``
      - FF
-     - 62.0
-     - 56.7, 67.3
-     - to be measured
+     - 61.2
+     - 55.5, 66.9
 
-The BUFx2 and the wire to the first cell behind the pin take 7.4 to 9.8 ps of the ``clk_core`` figures at SS, and 13.4 to 16.4 ps of the ``clk_reg`` figures. The clock check of record r005 puts the latest ``clk_core`` sink at 293.0 ps with 34.2 ps of skew at SS, 221.5 and 25.7 ps at TT, and 181.5 and 21.8 ps at FF. Port registers lie within 14.4 ps of the mean at SS. In scan shift both clock ports run at 10 ns.
+The revision has the same reference registers as the base, and its arrivals agree with the base's to 0.001 ps at every corner. The BUFx2 and the wire to the first cell behind the pin take 5.4 to 7.6 ps of the ``clk_core`` figures at SS, and 12.5 to 15.4 ps of the ``clk_reg`` figures.
+
+The clock check (``make clock-check`` on the base, and its counterpart among the revision's own checks) times the late arrival of ``clk_core`` at its 12,058 register and SRAM clock pins without derates. It gave the same figures for both revisions in both modes (record r007).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers, largest distance from that mean (ps)
+   * - SS
+     - 254.5
+     - 290.9
+     - 274.9
+     - 36.4
+     - 14.0
+   * - TT
+     - 193.3
+     - 220.7
+     - 208.2
+     - 27.4
+     - 11.1
+   * - FF
+     - 158.6
+     - 180.7
+     - 170.7
+     - 22.1
+     - 9.5
+
+In scan shift both clock ports run at 10 ns.
 
 Resets
 ------
@@ -217,7 +242,7 @@ The register port is a four-phase level handshake on ``clk_reg``, and the regist
 Power and drop
 --------------
 
-The figures come from the sign-off of the base (record r005), at TT and 0.7 V in the bench workload. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW, so the SRAM share and the drop are estimates.
+The figures come from the whole sign-off of the base and of the revision (record r007), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base and 3.11 to 3.14 mW in the revision, so the SRAM share and the drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -226,85 +251,96 @@ The figures come from the sign-off of the base (record r005), at TT and 0.7 V in
      - Base
      - Revision
    * - power in the workload
-     - 57.7 mW
-     - to be measured
+     - 56.3 mW
+     - 58.0 mW
    * - of which the eight SRAMs
      - 24.1 mW
-     - to be measured
+     - 25.0 mW
    * - of which the clock network
-     - 8.6 mW
-     - to be measured
+     - 8.3 mW
+     - 8.7 mW
    * - of which leakage
      - 1.1 mW
-     - to be measured
+     - 1.1 mW
    * - static drop, worst rail
-     - 1.61% (11.3 mV), limit 3%
-     - to be measured
+     - 1.60% (11.2 mV), limit 3%
+     - 1.66% (11.6 mV)
+   * - static drop, worst standard-cell pin
+     - 1.29% (9.0 mV)
+     - 1.34% (9.4 mV)
 
-Four copies take about 231 mW in the workload. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
+The worst point of each rail is the supply pin of SRAM bank 5 in the north row, on both revisions, and the worst standard-cell pins lie in the north half of the bank columns. Four copies take about 225 mW in the workload at the base's period and 232 mW at the revision's. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----
 
-Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Chains 0 to 10 run on ``clk_core`` and hold 1,095 or 1,096 flops each, and chain 11 runs on ``clk_reg`` with 86 flops (record r005). ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
+Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Chains 0 to 10 run on ``clk_core`` and hold 1,095 or 1,096 flops each, and chain 11 runs on ``clk_reg`` with 86 flops (record r007). The revision has the same chains. ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
 
 Parent check
 ------------
 
-``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the revision's functional mode file with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
+``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the functional mode file of the revision under check, with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
 
-The flat side reads the routed netlist, its SPEF and the block's own SDC. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On the base of record r005 the check passed.
+The flat side reads the routed netlist, its SPEF and the block's own SDC. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On both revisions the check passed (record r007).
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
-     - SS setup, view and flat (ps)
+     - SS setup, base, view and flat (ps)
+     - SS setup, revision, view and flat (ps)
      - Difference (ps)
      - FF hold, view and flat (ps)
      - Difference (ps)
    * - ``s_axis`` inputs (515)
-     - 182.8, 182.7
-     - +0.0
-     - 14.0, 14.2
-     - -0.2
+     - 168.5, 168.5
+     - 143.6, 143.6
+     - 0.0
+     - 7.1, 7.2
+     - -0.1
    * - ``s_axis_tready``
-     - 236.1, 257.4
-     - -21.4, credit 20.6
-     - 54.3, 66.5
-     - -12.2, credit 12.3
+     - 185.8, 213.9
+     - 160.8, 188.9
+     - -28.1, credit 27.6
+     - 56.9, 64.3
+     - -7.4, credit 7.3
    * - operand outputs (259)
-     - 216.2, 237.5
-     - -21.3, credit 20.6
-     - 20.0, 26.8
-     - -6.8, credit 7.0
+     - 202.4, 225.0
+     - 181.6, 204.2
+     - -22.5, credit 21.9
+     - 19.5, 26.8
+     - -7.3, credit 7.3
    * - ``operand_ready``
-     - 103.3, 103.2
-     - +0.0
-     - 21.2, 21.4
-     - -0.2
+     - 107.2, 107.2
+     - 86.4, 86.4
+     - 0.0
+     - 8.7, 8.8
+     - -0.1
    * - ``reg_*`` inputs (50)
-     - 2372.8, 2372.7
+     - 2369.3, 2369.1
+     - 2369.3, 2369.1
      - +0.1
-     - 9.6, 9.9
-     - -0.4
+     - 9.2, 9.5
+     - -0.3
    * - ``reg_*`` outputs (34)
-     - 2399.7, 2409.0
-     - -9.3, credit 8.9
-     - 35.0, 39.0
-     - -4.0
+     - 2387.0, 2396.3
+     - 2387.0, 2396.3
+     - -9.3, credit 8.6
+     - 37.0, 40.9
+     - -3.9
    * - ``scan_in``, ``scan_enable`` (13)
-     - 364.9, 364.8
-     - +0.1
-     - 15.4, 15.8
-     - -0.4
+     - 375.8, 376.0
+     - 350.8, 351.1
+     - -0.3
+     - 1.0, 0.7
+     - +0.2
 
-Inputs agree within 0.4 ps. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 21.4 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same run was within 5 ps, or within the credit, in every group. With the derates left out of the parent, the same views read the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS. The shift mode has no views and was not compared, and the revision has not been checked yet.
+The two revisions differ only in the setup slack of the ``clk_core`` groups, which the shorter period lowers by 20.8 to 25.0 ps. Their differences between view and flat timing, and their hold figures, are the same. In these two checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS. The shift mode has no views and was not compared.
 
 Base and revision
 -----------------
 
-The revision is a timing ECO of the base layout. Its sign-off holds its ports, pin order, outline, logic and clock tree to the base, so the abstract, the pins and the register map above serve for both.
+The revision is a timing ECO of the frozen base layout. It swaps six LVT cells on the quantizer's setup paths for the SLVT cells of the same function and size, moves no cell and routes no net again (ECO round 1: setup margin at 1.0 GHz, section Changes). Its sign-off found its ports, pin order, pins, outline, logic and clock tree unchanged from the base. The pins, the clock arrivals, the scan chains and the register map above therefore serve for both. The abstract of the revision is the base's, with SLVTN and SLVTP added to its blocked layers. The Liberty views differ in the minimum period of ``clk_core`` (987.6 ps at SS in the base and 979.1 ps in the revision) and otherwise by no more than 0.01 ps. The figures below are from record r007.
 
 .. list-table::
    :header-rows: 1
@@ -317,25 +353,18 @@ The revision is a timing ECO of the base layout. Its sign-off holds its ports, p
      - 1000 ps
    * - ``clk_core`` setup uncertainty
      - 31.25 ps (3%)
-     - 31.25 ps
+     - 31.25 ps (3.125%)
    * - functional SDC
      - ``func.sdc``
      - ``func_eco.sdc``
    * - cells
      - LVT only
-     - LVT, with SLVT where the ECO swaps threshold voltage
+     - LVT, and SLVT in six cells (0.01% of 59,956)
    * - setup slack, func SS
-     - +49.9 ps (record r005)
-     - to be measured
+     - +61.1 ps
+     - +26.6 ps
    * - hold slack, func FF
-     - +8.2 ps (record r005)
-     - to be measured
-   * - mean ``clk_core`` arrival at SS
-     - 269.4 ps
-     - to be measured
-   * - power in the workload, static drop
-     - 57.7 mW, 1.61%
-     - to be measured
-   * - parent check
-     - passed
-     - to be measured
+     - +1.1 ps
+     - +1.1 ps
+
+The clock tree and the clock arrivals of the two revisions are the same (section Clocks). The revision takes 1.7 mW more in the workload, because it runs the same work in a shorter time, and its worst drop is 0.06 percentage points higher (section Power and drop). Both passed the parent check (section Parent check).
