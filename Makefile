@@ -129,13 +129,14 @@ doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_f
 	convert build/picture/eco_final.png -resize 700x -colors 64 PNG8:doc/images/eco_final.png
 
 # sign-off of both revisions
-# the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks.
+# the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks,
+# and the hand-off views of both are timed in a parent against flat timing.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 .PHONY: signoff signoff-run signoff-run-eco
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
-	  signoff-run-eco eco-own-checks
+	  signoff-run-eco eco-own-checks parent-check
 
 signoff-run:
 	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
