@@ -14,7 +14,7 @@ from rebun_model import (
     CONTROL, FORMAT, GEOMETRY, PROGRAM, SCALE_BASE, STATUS, RebunModel,
     benes_apply, benes_route, e4m3_value, encode_e4m3, encode_int8, quantize,
 )
-from throughput import measure
+from throughput import frame_banks, measure, stall_cycles
 
 ONE = 0x3F80
 results = []
@@ -337,6 +337,20 @@ def throughput_check():
           f"overall {overall[4]:.4f}, worst {worst:.4f}")
 
 
+def stall_count_checks():
+    """The exact STALL_CYCLES counts that the testbench's conflicts run expects,
+    from its own port of crossbar_cycles, on its two colliding frames."""
+    every_word = model.Entry(0, (0x81, 0xFF, 0x3C, 0xF0), (17, 17, 17, 17), 0)
+    rows = model.Entry(0, (0xFF,) * 4, (8, 16, 24, 32), 1)
+    banks = frame_banks([every_word, rows], 96, group_beats=5, group_step=9)
+    check("stall count of the conflicts run's first frame (C = 2, 64 x 24, two entries, groups of 5)",
+          stall_cycles(banks) == 97, f"{stall_cycles(banks)} cycles")
+    one_bank = model.Entry(0, (0xFF,) * 4, (20, 5, 40, 51), 21)
+    banks = frame_banks([one_bank], 10)
+    check("stall count of the conflicts run's frame of three queued words of one bank",
+          stall_cycles(banks) == 2, f"{stall_cycles(banks)} cycles")
+
+
 def main():
     quantizer_cases()
     quantizer_search()
@@ -349,6 +363,7 @@ def main():
     entry_index_check()
     partial_row_check()
     throughput_check()
+    stall_count_checks()
     passed = sum(results)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")

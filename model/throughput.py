@@ -5,7 +5,7 @@ import sys
 from programs import (
     block_word_addresses, exactly_once, reference_patch_programs, reference_programs,
 )
-from rebun_model import bank_of
+from rebun_model import Placement, bank_of
 
 QUEUE_DEPTHS = (4, 1)
 BLOCKS_PER_RUN = 8
@@ -43,6 +43,25 @@ def crossbar_cycles(beat_banks, depth):
         queue = remaining
         cycles += 1
     return cycles
+
+
+def stall_cycles(beat_banks, depth=4):
+    """STALL_CYCLES over beats that reach stage X back to back, with nothing
+    else holding them: the cycles in which a beat is held for queue space."""
+    return crossbar_cycles(beat_banks, depth) - len(beat_banks)
+
+
+def frame_banks(entries, beats, group_beats=0, group_step=0):
+    """Banks of the enabled words of each beat of a frame of one block, whose
+    beat n takes entry n mod len(entries)."""
+    placement = Placement(group_beats, group_step)
+    banks = []
+    for beat in range(beats):
+        entry = entries[beat % len(entries)]
+        words = placement.word_addresses(entry)
+        banks.append([bank_of(words[k]) for k in range(4) if entry.masks[k]])
+        placement.advance(entry)
+    return banks
 
 
 def program_banks(program, blocks=BLOCKS_PER_RUN):

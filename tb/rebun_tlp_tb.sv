@@ -214,6 +214,10 @@ module rebun_tlp_tb;
 
   beat_record_t beat_log [$];
   bit track_writes = 0;
+
+  // banks of the words of every accepted beat, for the exact stall count
+  int stall_banks [$];
+  bit track_stalls = 0;
   longint unsigned handshake_cycle = 0;
 
   // stream source
@@ -468,6 +472,9 @@ module rebun_tlp_tb;
       record.row[k] = 6'(address >> 3);
       record.mask[k] = '0;
       record.data[k] = permuted[64*k +: 64];
+      if (track_stalls) begin
+        stall_banks.push_back((entry.mask[k] != 8'h00) ? reference::bank_of(address) : -1);
+      end
       for (int m = 0; m < word_bytes; m++) begin
         if (entry.mask[k][m]) begin
           position = (address >> 3) * 64 + (address % 8) * 8 + m;
@@ -1207,6 +1214,21 @@ module rebun_tlp_tb;
     value = data;
   endtask
 
+  // STALL_CYCLES against the reference model's count for the beats tracked
+  // since 'first' was read, which must have reached the banks back to back
+  // with nothing else holding them
+  task automatic check_stall_count(input int unsigned first, output int unsigned last, input string what);
+    int expected;
+    read_stalls(last);
+    expected = reference::crossbar_stalls(stall_banks);
+    $display("STALL_CYCLES rose by %0d over %0d beats of %s, the model counts %0d", last - first,
+             stall_banks.size() / word_count, what, expected);
+    if (last - first != expected) begin
+      fail($sformatf("STALL_CYCLES rose by %0d over %s, the reference model counts %0d", last - first, what, expected));
+    end
+    stall_banks.delete();
+  endtask
+
   typedef struct {
     logic [15:0] x;
     logic [15:0] s;
@@ -1568,9 +1590,12 @@ module rebun_tlp_tb;
     load_entry(1, entry);
     configure(ORDER_INTERLEAVED, 1, 0, 0, 64, 24, 0, 2, 5, 9);
     enable_block();
+    stall_banks.delete();
+    track_stalls = 1;
     send_frame(1);
     wait_drained(6000);
-    read_stalls(stalls);
+    track_stalls = 0;
+    check_stall_count(0, stalls, "the colliding frame");
     if (stalls == 0) begin
       fail("STALL_CYCLES still zero after colliding words");
     end
@@ -1592,6 +1617,34 @@ module rebun_tlp_tb;
       wait_drained(8000);
       check_counters();
     end
+
+    // a one-entry program whose words fall mostly on one bank (offsets 20, 5,
+    // 40 and 51, step 21: bank 5 gets one or two words of every beat and
+    // writes one a cycle), so the queue holds three words of that bank, frees
+    // entries out of slot order and refills them while older words of the
+    // bank still wait. The frame must drain, and STALL_CYCLES must match the
+    // model's count exactly. Entry 2 keeps the switch settings of the last
+    // random round.
+    disable_block();
+    read_stalls(stalls);
+    entry.mask = '1;
+    entry.offset[0] = 9'd20;
+    entry.offset[1] = 9'd5;
+    entry.offset[2] = 9'd40;
+    entry.offset[3] = 9'd51;
+    entry.step = 9'd21;
+    for (int w = 5; w < descriptor_words; w++) begin
+      write_register(ADDRESS_DESCRIPTOR + 16'(16 * 2 + w), reference::entry_word(entry, w), 0);
+    end
+    configure(ORDER_INTERLEAVED, 0, 0, 0, 32, 10, 2, 1, 0, 0);
+    enable_block();
+    valid_percent = 100;
+    ready_percent = 100;
+    track_stalls = 1;
+    send_frame(1);
+    wait_drained(2000);
+    track_stalls = 0;
+    check_stall_count(stalls, stalls, "three queued words of one bank");
   endtask
 
   task automatic run_backpressure();

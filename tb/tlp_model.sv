@@ -15,6 +15,8 @@ package tlp_model;
     static int stage_count = 9;
     static int stage_switches = 16;
     static int word_count = 4;
+    static int bank_count = 8;
+    static int queue_entries = 4;
 
     // quantizer arithmetic works in units of 2^-48 with a sticky bit, which is
     // exact for every rounding point of both formats
@@ -339,6 +341,71 @@ package tlp_model;
       group_beats = plane / 8;
       group_step = (4 * words) % 512;
       return make_entry(source, 0, words, 2 * words, 3 * words, 1);
+    endfunction
+
+    // bank of a word address, from the implementation plan's mapping: word
+    // column c of tile row r is held in bank (c + r + (r >> 3)) mod 8
+    static function automatic int bank_of(input int address);
+      int row;
+      row = address / 8;
+      return (address % 8 + row + row / 8) % 8;
+    endfunction
+
+    // stall cycles of the write crossbar and its four-entry conflict queue,
+    // as model/throughput.py counts them (crossbar_cycles less the beats),
+    // for beats that reach stage X back to back. 'banks' holds four entries a
+    // beat, the bank of each word in word order, or -1 for a word that writes
+    // nothing. Each cycle every bank takes its oldest queued word, then the
+    // new beat's words in word order. The beat is held when its losing words
+    // outnumber the entries that were free at the start of the cycle.
+    static function automatic int crossbar_stalls(input int banks[$]);
+      int queue [$];
+      int remaining [$];
+      int losers [$];
+      bit taken [8];
+      int beats;
+      int beat;
+      int stalls;
+      int free;
+      int bank;
+      beats = banks.size() / word_count;
+      beat = 0;
+      stalls = 0;
+      while (beat < beats) begin
+        free = queue_entries - queue.size();
+        for (int b = 0; b < bank_count; b++) begin
+          taken[b] = 0;
+        end
+        remaining.delete();
+        losers.delete();
+        for (int i = 0; i < queue.size(); i++) begin
+          if (taken[queue[i]]) begin
+            remaining.push_back(queue[i]);
+          end else begin
+            taken[queue[i]] = 1;
+          end
+        end
+        for (int k = 0; k < word_count; k++) begin
+          bank = banks[word_count * beat + k];
+          if (bank >= 0) begin
+            if (taken[bank]) begin
+              losers.push_back(bank);
+            end else begin
+              taken[bank] = 1;
+            end
+          end
+        end
+        if (losers.size() <= free) begin
+          for (int i = 0; i < losers.size(); i++) begin
+            remaining.push_back(losers[i]);
+          end
+          beat++;
+        end else begin
+          stalls++;
+        end
+        queue = remaining;
+      end
+      return stalls;
     endfunction
 
   endclass
