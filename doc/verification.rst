@@ -14,7 +14,7 @@ Testbench
    * - ``tb/rebun_tlp_tb.sv``
      - Top module: clocks, resets, stream source, operand sink, register port driver, port monitors, frame and block model, scoreboard and the runs
    * - ``tb/tlp_model.sv``
-     - Package ``tlp_model``: quantizer, permutation network, routing of a permutation onto the 144 switch settings, descriptor words and the reference patch programs
+     - Package ``tlp_model``: quantizer, permutation network, routing of a permutation onto the 144 switch settings, descriptor words, the reference patch programs, and the stall count of the write crossbar and conflict queue (the plan's bank mapping)
    * - ``tb/bench_random.sv``
      - Package ``bench_random``: the testbench random source, sample values and random descriptor entries
    * - ``tb/bank_probe.sv``
@@ -64,9 +64,9 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - 3,800
    * - ``conflicts``
      - 1.3 ns
-     - Four words of every beat on one address with partial masks and step 0, so later beats and higher words must win byte by byte, which also fills the conflict queue. ``STALL_CYCLES`` must move. Random descriptor entries (routed and raw switch bits, random masks, offsets and steps), multi-entry programs, random group settings, start entries beyond the table.
+     - Four words of every beat on one address with partial masks and step 0, so later beats and higher words must win byte by byte, which also fills the conflict queue. ``STALL_CYCLES`` must equal the reference model's count for the frame (97 cycles over 96 beats). Random descriptor entries (routed and raw switch bits, random masks, offsets and steps), multi-entry programs, random group settings, start entries beyond the table. Last, a one-entry program (offsets 20, 5, 40 and 51, step 21) over ten beats, whose words fall mostly on bank 5, so that the queue holds three words of one bank and refills freed entries while older words of that bank wait. ``STALL_CYCLES`` must equal the model's count (2) and the frame must drain.
      - 
-     - 4,200
+     - 4,500
    * - ``backpressure``
      - 2.5 ns
      - Patch traffic with ``operand_ready`` low for long stretches. A P = 16, C = 4 block stopped by clearing enable after one beat (rows 0, 4, 8 and 12 written), three rows taken, then row-major blocks into both halves while the reader is held. The stream port must stop, rows 3 and 5 to 11 of the first block must read as zero, and every later block must be intact.
@@ -108,7 +108,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - O1
      - 6,400
 
-All runs together take about 79,600 ``clk_core`` cycles and about 2 seconds in Verilator. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
+All runs together take about 77,800 ``clk_core`` cycles (77,773 in the bench/mutants run of 2026-12-26) and about 2 seconds in Verilator. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
 
 Reference patch programs
 ------------------------
@@ -164,8 +164,8 @@ Not covered
 -----------
 
 * Which bank and bank address a word is written to, and the order of writes inside the banks, are not part of the interface and are not checked. A beat that waits on an unread row is checked only through the data of the unread block, which it must not disturb.
-* The internal timing of the conflict queue is checked only through ``STALL_CYCLES`` moving, the stream port stopping and the data.
-* ``STALL_CYCLES`` is not compared with an exact count.
+* The internal timing of the conflict queue is checked through the stream port stopping, the data, and ``STALL_CYCLES`` against an exact count on two frames of the ``conflicts`` run. The exact count is the reference model's (``stall_cycles`` in ``model/throughput.py``, ported as ``reference::crossbar_stalls`` in ``tb/tlp_model.sv``), which takes the bank mapping and the four-entry queue from the implementation plan, not from the interface specification. It holds only for beats that reach the banks back to back with nothing else holding them, so it is compared only on frames sent with ``s_axis_tvalid`` and ``operand_ready`` high into halves that the reader has emptied. ``model/check_model.py`` checks that the Python model gives the same counts (97 and 2) as the bench's port.
+* ``STALL_CYCLES`` is compared with an exact count only on those two frames. Elsewhere it is checked only for moving, or for not moving on conflict-free traffic.
 * Counter wrap at 32 bits is not reached.
 * Frames in patch order whose height is not a multiple of P, and geometry with zero width or height, are not sent.
 * Scan shift is not simulated here. The project's scan shift simulation shifts patterns through all twelve chains of the placed and the routed netlist.
@@ -173,10 +173,78 @@ Not covered
 Coverage and mutants
 --------------------
 
-The whole sign-off run of record r004 measured 98.9% of the RTL's lines and 97.6% of its branches. The mutant draw of sign-off catches 28 of 30 mutants over all modules and 16 of 20 in control logic with the bench as it stands (the first draw, before the directed cases for the survivors, caught 24 of 30). Four survivors remain. By reading the RTL (no proof was run), none of them can be seen at the ports:
+The whole sign-off run of record r004 measured 98.9% of the RTL's lines and 97.6% of its branches.
 
-* The load condition of a lane's local scale copy inverted, so that the copy loads while the block is enabled instead of while it is disabled. The table cannot change while the block is enabled, so the copy holds the same values either way.
-* The bound of the tiny-product test in quantizer stage Q1 moved from an exponent sum of 240 to 242. Products in that range lie below 2^-12 after alignment and reach only the sticky bit, which both paths set.
-* The register port's response gate held open, and a bank's read-capture flag set instead of cleared by reset. Both only reload registers with the values they already hold.
+The bench/mutants run of 2026-12-26 (``signoff run signoff/rebun_tlp.toml --only bench,mutants``, with the bench as it stands) catches 28 of 30 mutants over all modules (93.3%, one more proved equivalent by sign-off and replaced) and 18 of 20 in control logic (90%). The draw is sign-off's own and is the same as in the sign-off run before it, which caught 28 of 30 and 16 of 20 (the first draw, before the directed cases for its survivors, caught 24 of 30). The table gives every survivor of that earlier run and what now answers it.
 
-Two control mutants in the conflict queue also survive: an age bit of a newly written slot left unchanged, and one loser forced into the two-loser count, which stalls a beat that the queue could have taken. The first needs three queued words of one bank, which no reference program makes; the second changes only throughput on colliding programs, and the bench does not compare ``STALL_CYCLES`` with an exact count. Both are listed as weaknesses of the bench.
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Answered by
+   * - 91 (control)
+     - ``rtl/conflict_queue.sv:174``: ``slot_write[2]`` stuck at 0 as the condition that clears ``older[1][2]``, so entry 1 keeps a stale age bit against a newly written entry 2
+     - caught by ``conflicts``: the frame of three queued words of one bank has entries 1 and 2 of bank 5 each waiting for the other. The queue never drains, the frame's operand beats never come and ``STALL_CYCLES`` runs on.
+   * - 104 (control)
+     - ``rtl/write_crossbar.sv:50``: ``losers[2]`` stuck at 1 in ``losers[1] && losers[2]``, so a lone loser in word 1 counts as two and a beat that fits the last free entry is held
+     - caught by ``conflicts``: ``STALL_CYCLES`` rises by 3 over the frame of three queued words of one bank, where the model counts 2.
+   * - 0 (all)
+     - ``rtl/quant_lane.sv:46``: ``!enable`` inverted in the enable of lane 18's local scale copy, which then loads while ``CONTROL.enable`` is set instead of while it is clear
+     - proved equal at the ports, ``make formal-survivors`` (``formal/survivor0.sby``, task ``proof``). Lane 18 and its patched copy sit behind the real register file, skid, order front and quantizer sideband stages, with the register accesses, the stream port, the storage side's stall and its busy signal free, and the idle flag allowed to rise earlier than in the block, never later. The two copies hold the same value at every load of stage Q1 or Q3, the only places that read them, and the two lane results are the same whenever stage B1 takes them. Conditions: ``scan_enable`` low and a core reset at power-up.
+   * - 22 (all)
+     - ``rtl/quant_lane.sv:119``: the tiny-product bound of stage Q1 moved from an exponent sum of 240 to 242
+     - proved equal at the lane's output, ``make formal-survivors`` (``formal/survivor22.sby``, task ``proof``): with every input free, the two lanes' results are the same in every cycle once a reset of five cycles has loaded every register. Products at exponent sums 240 and 241 lie below 2\ :sup:`-11`, and no rounding point of INT8 or E4M3 lies strictly between an integer zero point and its sum with such a product, so both paths round alike. Condition: ``scan_enable`` low.
+   * - 94 (control)
+     - ``rtl/register_port.sv:114``: the enable of the response gate ``u_reg_response_low_gate`` stuck at 1, so ``reg_error`` and the low half of ``reg_rdata`` follow the core's held answer in every ``clk_reg`` cycle
+     - not equal at the ports in every cycle: the mutant shows the next access's answer on ``reg_rdata`` and ``reg_error`` a cycle or two before ``reg_ack`` rises. The specification defines them only while ``reg_ack`` is high, so no test may catch it. Proved equal where they are defined, ``make formal-survivors`` (``formal/survivor94.sby``, task ``proof``): ``reg_ack`` and the core-side access strobe are always the same, the access fields whenever the strobe is high, and ``reg_rdata`` and ``reg_error`` whenever ``reg_ack`` is high. Both clocks and every input are free apart from these conditions: ``scan_enable`` low, both reset pins low at power-up, every low time of a reset pin at least its minimum, and ``clk_reg`` at most half as fast as ``clk_core`` (two ``clk_core`` rising edges between any two of ``clk_reg``), which the specified clocks meet and the bench's ``clk_reg`` periods of 0.8 and 1.3 ns do not. With ``clk_reg`` as fast as ``clk_core`` the proof fails even though the pins keep their minimums: a request taken just before ``rst_reg_n`` reaches the port can pair the next request with its acknowledge, which the original also answers with the old data.
+   * - 96 (control)
+     - ``rtl/bank_memory.sv:21``: the value that reset gives bank 1's read-capture flag stuck at 1, so the read register loads once more after the reset ends
+     - proved equal at the bank's output, ``make formal-survivors`` (``formal/survivor96.sby``, task ``proof``): both copies drive the same macro pins in every cycle, and with the same read data from the two macros, ``read_data`` is the same in every cycle. Conditions: ``scan_enable`` low, and every reset at least two cycles long (the synchronized core reset lasts at least seven). The extra load then takes the read data that the read register took in reset's last cycle.
+
+Each proof is seen to fail once on a bad input, in the same ``make formal-survivors``: every ``.sby`` file has a task ``bad`` whose patch does change the outputs, and it must end in a counterexample. Survivor 0's bad patch loads the copy in reset only, survivor 22's moves the bound to 248, survivor 94's gives the gate the enable of reset alone, and survivor 96's never sets the capture flag. Tasks that take a condition away must fail as well: ``survivor94.sby`` compares ``reg_rdata`` and ``reg_error`` in every cycle (``any_time``) and lets ``clk_reg`` run as fast as ``clk_core`` (``fast_reg``), and ``survivor96.sby`` allows resets of one cycle (``short``). Each proof uses ``abc pdr`` with a time-out of 30 minutes. ``formal/check_sby.sh`` fails the target on any result other than the one wanted, so an undecided or timed-out proof fails it. The target takes about five minutes.
+
+In the proofs the kit's clock gate is a clock enable: ``formal/gate_to_enable.py`` moves every flop behind a gate onto the gate's clock, with the gate's ``ENA | SE`` as its enable, which is what the latch-and-AND gate does for an enable that changes only after clock edges. The patched module is written at run time by ``formal/mutate.sh`` from the file in ``rtl/``, which refuses a patch that does not change exactly one line. No survivor of this draw is left unproved.
+
+Sign-off still counts the four proved survivors as survivors: its own proofs cut out the macro and the environment, and count every output in every cycle, which survivor 94 does not meet.
+
+Own checks and their faults
+---------------------------
+
+The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the revision's all ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Planted bad input
+     - Failure seen
+   * - clock tree (insertion, skew and port registers at every corner and mode)
+     - the resistors of the ``clk_core`` port net multiplied by 1000 in the SPEF
+     - insertion delay over 350 ps
+   * - SLVT share
+     - every second LVT cell of the final DEF made SLVT
+     - share over 32%
+   * - SRAM power
+     - the SRAM power setting at 0 mW, on the SRAM rows of the power report of record r005
+     - every bank under 3 mW
+   * - floorplan and scan targets
+     - one bank moved 10 um north in the placed DEF
+     - banks off their rows
+   * - scan shift through all twelve chains
+     - the SI nets of the 100th and 5000th scan flops exchanged in the final netlist
+     - chains 1 and 6 fail
+   * - four-state reset run
+     - the reset taken off the operand buffer's entry count (RTL patch)
+     - ``operand_valid`` unknown after reset
+   * - instances touched by the revision
+     - 5% of the revision's cells given another master
+     - over 4%
+   * - macros and power grid of the revision
+     - a macro moved, and one VDD strap deleted, in the revision's DEF
+     - the difference named
+   * - equivalence of the revision with the frozen netlist
+     - one gate of the revision's netlist inverted
+     - the checker finds a difference
+
+In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision).
