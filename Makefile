@@ -4,6 +4,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/eco.mk
+include mk/formal.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -130,13 +131,13 @@ doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_f
 
 # sign-off of both revisions
 # the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks,
-# and the hand-off views of both are timed in a parent against flat timing.
+# the hand-off views of both are timed in a parent against flat timing, and the mutant survivors' proofs rerun.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 .PHONY: signoff signoff-run signoff-run-eco
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
-	  signoff-run-eco eco-own-checks parent-check
+	  signoff-run-eco eco-own-checks parent-check formal-survivors
 
 signoff-run:
 	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
