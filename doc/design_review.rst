@@ -164,3 +164,18 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - medium
      - The SRAM power setting makes each bank 3.00 to 3.03 mW, and the M5 and M7 pitches are halved. The drop is 1.61%.
      - sign-off checks power and ir, per-SRAM power check (record r005)
+   * - R31
+     - Hold repair added 8,706 buffers, 13% of the instances. The scan chains were ordered by place across clock-gate groups, the repair could not use the kit's delay cells, and it padded paths that already met hold.
+     - medium
+     - Chains follow clock-gate groups, hold repair may use the HB delay cells and pads only the ends that miss. 1,974 buffers remain, each class with its cause.
+     - hold-causes on the routed base, sign-off slack (record r006)
+   * - R32
+     - A proof of the register port found that, with ``clk_reg`` as fast as ``clk_core`` and clock periods that change from cycle to cycle, a request taken just before ``rst_reg_n`` reaches the port can be answered with an interrupted access's data, although both reset pins keep their minimum low times. With ``clk_reg`` at most half as fast as ``clk_core``, as specified, the proof holds.
+     - low
+     - No change. The specified clocks (200 MHz against 960 MHz or 1.0 GHz) meet the condition. Whether steady clocks at similar rates can do the same was not examined.
+     - proof ``formal-survivors`` (survivor 94, tasks proof and fast_reg)
+   * - R33
+     - Hold at FF is closed with 1.1 ps in hand in both revisions, on a scan input into a Benes middle-stage flop. A parent that times the block flat may see a few picoseconds less.
+     - low
+     - No change in the block. The parent check compares the views with flat timing of the block, and the integration notes give the clock arrivals to balance to.
+     - sign-off slack of both revisions, parent check (record r007)
