@@ -94,7 +94,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - 5,000
    * - ``quantizer``
      - 1.3 ns
-     - Interleaved C = 16 with a corner value of scale and zero point on each channel (zero points -128 and 127, infinity, NaN, zero and subnormal scales), directed samples meeting every channel (600, ties, E4M3 subnormals, negative results that round to zero, BF16 subnormals, infinities and NaN, 448 to 480), in INT8 and in E4M3, then random scales and samples.
+     - Interleaved C = 16 with a corner value of scale and zero point on each channel (zero points -128 and 127, infinity, NaN, zero and subnormal scales), directed samples meeting every channel (600, ties, E4M3 subnormals, negative results that round to zero, BF16 subnormals, infinities and NaN, 448 to 480), in INT8 and in E4M3. Then interleaved C = 4 with infinite, negative infinite and NaN scales and non-zero zero points in E4M3, so that every lane meets infinity times zero, then random scales and samples.
      - L5
      - 2,800
    * - ``control``
@@ -205,6 +205,8 @@ The bench/mutants run of 2026-12-26 (``signoff run signoff/rebun_tlp.toml --only
 Each proof is seen to fail once on a bad input, in the same ``make formal-survivors``: every ``.sby`` file has a task ``bad`` whose patch does change the outputs, and it must end in a counterexample. Survivor 0's bad patch loads the copy in reset only, survivor 22's moves the bound to 248, survivor 94's gives the gate the enable of reset alone, and survivor 96's never sets the capture flag. Tasks that take a condition away must fail as well: ``survivor94.sby`` compares ``reg_rdata`` and ``reg_error`` in every cycle (``any_time``) and lets ``clk_reg`` run as fast as ``clk_core`` (``fast_reg``), and ``survivor96.sby`` allows resets of one cycle (``short``). Each proof uses ``abc pdr`` with a time-out of 30 minutes. ``formal/check_sby.sh`` fails the target on any result other than the one wanted, so an undecided or timed-out proof fails it. The target takes about five minutes.
 
 In the proofs the kit's clock gate is a clock enable: ``formal/gate_to_enable.py`` moves every flop behind a gate onto the gate's clock, with the gate's ``ENA | SE`` as its enable, which is what the latch-and-AND gate does for an enable that changes only after clock edges. The patched module is written at run time by ``formal/mutate.sh`` from the file in ``rtl/``, which refuses a patch that does not change exactly one line. No survivor of this draw is left unproved.
+
+The revision's configuration draws its own mutants. Its first draw left one more survivor, ``rtl/quant_lane.sv:93`` with ``scale_top`` stuck at 0 in lane 23's infinite-scale test, because no lane but 4 and 20 ever met an infinite scale. The ``quantizer`` run now sends infinite scales to every lane, and the bench/mutants run of the revision's configuration on 2026-12-26 catches it, leaving the same four survivors as the base's draw.
 
 Sign-off still counts the four proved survivors as survivors: its own proofs cut out the macro and the environment, and count every output in every cycle, which survivor 94 does not meet.
 

@@ -2155,6 +2155,27 @@ module rebun_tlp_tb;
       check_counters();
     end
 
+    // infinite and NaN scales on every lane
+    // with four channels each lane meets one of them, and the samples include zeros, so infinity times zero
+    // must give the NaN result in every lane rather than the zero point.
+    disable_block();
+    scales[0:3] = '{16'h7F80, 16'hFF80, 16'h7FC0, 16'h7F80};
+    zeros[0:3] = '{8'h05, 8'h80, 8'h11, 8'h03};
+    for (int k = 0; k < 4; k++) begin
+      write_register(ADDRESS_SCALE + 16'(k), {8'd0, zeros[k], scales[k]}, 0);
+    end
+    configure(ORDER_INTERLEAVED, 2, 0, 1, 72, 1, 0, 1, 0, 0);
+    enable_block();
+    for (int n = 0; n < 36; n++) begin
+      for (int i = 0; i < beat_bytes; i++) begin
+        beat.data[16*i +: 16] = values[(n * 7 + i * 5 + (i / 16)) % values.size()];
+      end
+      beat.user = {n == 0, n == 0};
+      source_queue.push_back(beat);
+    end
+    wait_drained(2000);
+    check_counters();
+
     // random scales, zero points and samples in both formats
     for (int format = 0; format < formats; format++) begin
       disable_block();
