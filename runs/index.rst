@@ -69,3 +69,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 9,794 placed
      - ``r006_hold_at_cause.rst``
+   * - r007
+     - whole sign-off of base and revision, release bars, PASS
+     - 0 (+61.1 base, +26.6 revision)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 9,794 placed
+     - ``r007_revision_and_release.rst``
