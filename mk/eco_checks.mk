@@ -79,3 +79,11 @@ eco-four-state: $(REVISION_CELL_MODELS)
 	python3 scripts/four_state_check.py --design revision --work $(ECO_CHECKS)/four_state \
 	  --simulator '$(call four_state_sim,$(ECO_CHECKS)/four_state/files.f,four_state_tb)' \
 	  $(SIM_MACRO_MODELS) $(REVISION_CELL_MODELS) $(REVISION_FINAL).v $(FOUR_STATE_TB)
+
+# the same checks on the 1.05 GHz revision
+FAST_CHECKS := own-checks touch fixed equiv clock-check vt-share sram-power scan-sim four-state
+FAST_SETTINGS := REVISION_FINAL=build/fast/final/rebun_tlp ECO_CHECKS=build/fast/checks \
+  REVISION_CONFIG=signoff/rebun_tlp_fast.toml REVISION_SIGNOFF=build/signoff_fast REVISION_FUNC_SDC=constraints/func_fast.sdc
+.PHONY: $(addprefix fast-,$(FAST_CHECKS))
+$(addprefix fast-,$(FAST_CHECKS)): fast-%:
+	@$(MAKE) --no-print-directory eco-$* $(FAST_SETTINGS)
