@@ -4,6 +4,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/eco.mk
+include mk/fast.mk
 include mk/formal.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
