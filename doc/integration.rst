@@ -6,7 +6,7 @@ Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip plac
 Deliverables
 ------------
 
-``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes both. Each folder also holds ``SHA256SUMS`` of its files.
+``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes the folder of every revision that the make variable ``REVISIONS`` names. Each folder also holds ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +24,13 @@ Deliverables
    * - ``rebun_tlp.lef``
      - abstract
    * - ``rebun_tlp_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views, each written in a session with its corner alone, from the functional SDC without its driving cells
+     - timing views of the functional mode (libraries ``rebun_tlp_SS``, ``rebun_tlp_TT``, ``rebun_tlp_FF``), each written in a session with its corner alone, from the functional SDC without its driving cells
+   * - ``rebun_tlp_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - timing views of scan shift (libraries ``rebun_tlp_shift_SS``, ``rebun_tlp_shift_TT``, ``rebun_tlp_shift_FF``), written in the same way from ``shift.sdc`` without its driving cells. All six views describe the same cell, ``rebun_tlp``.
    * - ``func.sdc`` (base) or ``func_eco.sdc`` (revision), ``shift.sdc``, ``common.sdc``
      - the block's constraints by mode. ``common.sdc`` sources the sign-off tool's port-budget procedures, so it reads only where those are installed.
 
-The Liberty views describe the functional mode. The views carry the block's insertion delay in every arc and its on-chip variation in the setup and hold arcs, but the clock-to-output arcs carry no derate. A parent must therefore apply the block's derates (5% early and late on cell and net delays) to delays and not to timing checks.
+The functional views describe the functional mode, with ``scan_enable`` held at 0, and have no arcs to ``scan_out``. The shift views describe scan shift at 100 MHz, with both clocks at 10 ns and ``scan_enable`` held at 1: they time ``scan_in`` to the first flop of each chain and the last flop of each chain to ``scan_out``, and the other ports as in the functional views. ``scan_enable`` itself is a constant in both and has no arc. A parent times scan shift with the shift views, its own shift constraints and the shift budgets of section Ports and budgets, and the functional mode with the functional views. Each view carries the block's insertion delay in every arc and its on-chip variation in the setup and hold arcs, but the clock-to-output arcs carry no derate. A parent must therefore apply the block's derates (5% early and late on cell and net delays) to delays and not to timing checks.
 
 Outline and pins
 ----------------
@@ -279,9 +281,9 @@ Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_
 Parent check
 ------------
 
-``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the functional mode file of the revision under check, with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
+``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths, first in the functional mode and then in scan shift. Each target runs both comparisons and fails if either fails. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the block's own file of the mode under check (the revision's functional file, or ``shift.sdc``), with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
 
-The flat side reads the routed netlist, its SPEF and the block's own SDC. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On both revisions the check passed (record r007).
+The flat side reads the routed netlist, its SPEF and the block's own SDC of the same mode. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On both revisions the check passed in the functional mode (record r007), with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +337,60 @@ The flat side reads the routed netlist, its SPEF and the block's own SDC. The ch
      - 1.0, 0.7
      - +0.2
 
-The two revisions differ only in the setup slack of the ``clk_core`` groups, which the shorter period lowers by 20.8 to 25.0 ps. Their differences between view and flat timing, and their hold figures, are the same. In these two checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS. The shift mode has no views and was not compared.
+The two revisions differ only in the setup slack of the ``clk_core`` groups, which the shorter period lowers by 20.8 to 25.0 ps. Their differences between view and flat timing, and their hold figures, are the same. In these two checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS.
+
+In scan shift the parent reads the shift views with ``shift.sdc`` and the parent's common part, so it takes the block's shift clocks (both at 10 ns), its 300 ps setup uncertainty, its shares (40% of 10 ns on every port) and the case analysis that holds ``scan_enable`` at 1. The flat side reads the routed netlist, its SPEF and ``shift.sdc``. The reference registers and their arrivals are those of the functional mode (section Clocks) at every corner. The comparison has the same checks, bound and credit rule, and it also fails if the scan inputs or ``scan_out`` are untimed on both sides. The figures below come from ``make parent-check-base`` and ``make parent-check-eco``, which passed in both modes and gave the functional figures above again. The two revisions give the same shift figures to the last reported digit, because shift runs both at the same period and none of the revision's six cells is on a port's worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, scan shift
+     - SS setup, view and flat (ps)
+     - Difference (ps)
+     - FF hold, view and flat (ps)
+     - Difference (ps)
+   * - ``s_axis`` inputs (515)
+     - 5274.8, 5274.8
+     - 0.0
+     - 7.1, 7.2
+     - -0.1
+   * - ``s_axis_tready``
+     - 5292.0, 5320.2
+     - -28.1, credit 27.6
+     - 56.9, 64.3
+     - -7.4, credit 7.3
+   * - operand outputs (259)
+     - 5412.9, 5435.4
+     - -22.5, credit 21.9
+     - 19.5, 26.8
+     - -7.3, credit 7.3
+   * - ``operand_ready``
+     - 5317.7, 5317.7
+     - 0.0
+     - 8.7, 8.8
+     - -0.1
+   * - ``reg_*`` inputs (50)
+     - 5469.3, 5469.1
+     - +0.1
+     - 9.2, 9.5
+     - -0.3
+   * - ``reg_*`` outputs (34)
+     - 5487.0, 5496.3
+     - -9.3, credit 8.6
+     - 37.0, 40.9
+     - -3.9
+   * - ``scan_in``, ``scan_enable`` (13)
+     - 5482.1, 5482.3
+     - -0.3
+     - 1.0, 0.7
+     - +0.2
+   * - ``scan_out`` (12)
+     - 5335.6, 5348.4
+     - -12.8, credit 12.3
+     - 21.4, 28.7
+     - -7.3, credit 7.3
+
+In shift every port but the resets, ``scan_out`` included, is within 0.7 ps of flat timing without clock reconvergence credit at every corner, for setup and for hold. ``scan_out`` reads lower in the parent by the credit, as the other outputs do, by up to 28.1 ps on one port (``scan_out[3]`` at SS setup) and 12.8 ps for the group's worst port. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. The other ports have the same arcs as in the functional views: their setup slacks differ from the functional ones by the change of period, uncertainty and budget alone, to 0.002 ps, and their hold slacks by at most 0.4 ps. The thinnest port is ``scan_in[7]``, whose hold at FF is 0.7 ps in flat timing and 1.0 ps in the parent, as in the functional mode. ``scan_enable`` is a constant in shift and is untimed on both sides, and the resets read as in the functional mode.
 
 Base and revision
 -----------------

@@ -11,6 +11,12 @@ set parasitics [setting VIEW_SPEF build/final/rebun_tlp.spef]
 set constraints [setting VIEW_SDC constraints/func.sdc]
 set view_dir [setting VIEW_DIR build/views]
 set extra_libraries [setting VIEW_LIBRARIES ""]
+# views of another mode carry its name
+set mode [setting VIEW_MODE func]
+if {$mode ni {func shift}} {
+  puts "views: unknown mode $mode"
+  exit 1
+}
 
 set corners [list $corner]
 source flow/corners.tcl
@@ -28,9 +34,10 @@ read_sdc $constraints
 
 file mkdir $view_dir
 set suffix [dict get {slow SS typical TT fast FF} $corner]
-write_timing_model -corner $corner -library_name rebun_tlp_$suffix $view_dir/rebun_tlp_$suffix.lib
+set name [expr {$mode eq "func" ? "rebun_tlp_$suffix" : "rebun_tlp_${mode}_$suffix"}]
+write_timing_model -corner $corner -library_name $name $view_dir/$name.lib
 
-# the abstract once, with the slow corner
-if {$corner eq "slow"} {
+# the abstract once, with the slow corner of the functional mode
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/rebun_tlp.lef
 }

@@ -57,8 +57,15 @@ def main():
     parser.add_argument("--check", action="append", dest="checks", metavar="CORNER:CHECK",
                         help="corner and check to compare, such as SS:setup (default SS:setup and FF:hold)")
     parser.add_argument("--bound", type=float, default=5.0, help="largest difference in ps that needs no explanation")
+    parser.add_argument("--name", help="the name of the check in its verdict line (default the folder's name)")
+    parser.add_argument("--timed", action="append", default=[], metavar="GROUP",
+                        help="a port group that must be timed at every check, such as the scan ports in shift mode")
     args = parser.parse_args()
     checks = args.checks or ["SS:setup", "FF:hold"]
+    names = [name for name, pattern, compared in GROUPS]
+    unknown = [name for name in args.timed if name not in names]
+    if unknown:
+        parser.error(f"no port group {unknown}: the groups are {names}")
 
     rows = []
     failures = []
@@ -68,6 +75,8 @@ def main():
         label = f"{corner} {check}"
         view = read_slacks(args.folder / f"view_{corner}.tsv")
         flat = read_slacks(args.folder / f"flat_{corner}.tsv")
+        if not flat:
+            failures.append(f"{label}: the block's flat timing has no ports")
         if set(view) != set(flat):
             failures.append(f"{label}: the parent and the block differ in ports: {sorted(set(view) ^ set(flat))[:8]}")
         strays = sorted(port for port in flat if group_of(port) is None)
@@ -92,6 +101,9 @@ def main():
             elif mismatched:
                 verdict = "FAIL"
                 failures.append(f"{label} {name}: timed on one side only: {mismatched[:8]}")
+            elif difference is None and name in args.timed:
+                verdict = "FAIL"
+                failures.append(f"{label} {name}: untimed on both sides, and this mode must time them")
             elif difference is None:
                 verdict = "untimed"
             elif abs(difference) <= args.bound:
@@ -120,7 +132,7 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"parent check {verdict}: {args.folder.name}, worst slack by port group, bound {args.bound:g} ps")
+    print(f"parent check {verdict}: {args.name or args.folder.name}, worst slack by port group, bound {args.bound:g} ps")
     return 1 if failures else 0
 
 

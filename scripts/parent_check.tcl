@@ -13,7 +13,13 @@ set views [setting PARENT_CHECK_VIEWS build/views/base]
 set work [setting PARENT_CHECK_DIR build/parent/base]
 set extra_libraries [setting PARENT_CHECK_LIBRARIES ""]
 set extra_lef [setting PARENT_CHECK_LEF ""]
+set mode [setting PARENT_CHECK_MODE func]
+if {$mode ni {func shift}} {
+  puts "parent check: unknown mode $mode"
+  exit 1
+}
 set suffix [dict get {slow SS typical TT fast FF} $corner]
+set view_name [expr {$mode eq "func" ? "rebun_tlp_$suffix" : "rebun_tlp_${mode}_$suffix"}]
 set clock_file $work/clocks_$suffix.tsv
 file mkdir $work
 
@@ -24,7 +30,7 @@ foreach file $extra_libraries {
   source $file
 }
 if {$side eq "view"} {
-  read_liberty -corner $corner $views/rebun_tlp_$suffix.lib
+  read_liberty -corner $corner $views/$view_name.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
