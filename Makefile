@@ -124,24 +124,28 @@ signoff-function:
 
 # small pictures for the documents, scaled from the layout pictures
 .PHONY: doc-images
-doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png
+doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png build/picture/fast_final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
 	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png
 	convert build/picture/eco_final.png -resize 700x -colors 64 PNG8:doc/images/eco_final.png
+	convert build/picture/fast_final.png -resize 700x -colors 64 PNG8:doc/images/fast_final.png
 
-# sign-off of both revisions
-# the base and the 1.0 GHz revision are built to GDS, then each gets the whole sign-off and the own checks,
-# the hand-off views of both are timed in a parent against flat timing, and the mutant survivors' proofs rerun.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
-.PHONY: signoff signoff-run signoff-run-eco
+# sign-off of the three revisions
+# the base, the 1.0 GHz and the 1.05 GHz revisions are built to GDS, then each gets the whole sign-off and the own
+# checks, the hand-off views of all three are timed in a parent against flat timing in both modes, and the mutant
+# survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release to the three runs.
+.PHONY: signoff signoff-run signoff-run-eco signoff-run-fast
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds
+signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
-	  signoff-run-eco eco-own-checks parent-check formal-survivors
+	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks parent-check formal-survivors
 
 signoff-run:
 	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
 
 signoff-run-eco:
 	signoff run signoff/rebun_tlp_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco
+
+signoff-run-fast:
+	signoff run signoff/rebun_tlp_fast.toml $(SIGNOFF_FLAGS) --out build/signoff_fast
