@@ -60,7 +60,7 @@ global_route -start_incremental
 set inserted {}
 set index 0
 dict for {net loads} $groups {
-  set pins [dict keys $loads]
+  set pins [lsort -unique [lmap pin [get_pins [dict keys $loads]] {get_full_name $pin}]]
   set hold_start [group_hold $pins]
   set setup_start [group_setup $pins]
   set iterm [$block findITerm [lindex $pins 0]]
