@@ -348,3 +348,15 @@ Timing-ECO revision
 -------------------
 
 The 1.0 GHz revision is a timing ECO on the frozen base's routed database, with no RTL change. Its functional mode runs ``clk_core`` at 1000 ps with 31.25 ps of setup uncertainty. Three percent of 1000 ps would be 30 ps, below the specification's floor of 31.25 ps for ``clk_core``, so the floor is kept and the uncertainty is slightly more than 3% of the period. Port budgets keep their shares of the period (40% for the stream port, 50% for the operand port), and the shift mode is unchanged. Each round may only swap a cell to another flavour or size of the same function, add buffers and move cells, on at most 4% of the base's instances, with at most 32% of the cells SLVT. A round saves its database under ``build/eco``, and ``eco/`` holds one script and one note for each round. The revision has its own sign-off configuration, which holds the ports, logic, clock tree, pins, pin order and outline to the frozen base and proves its netlist equal to the base's final netlist.
+
+1.05 GHz revision
+-----------------
+
+The 1.05 GHz revision runs ``clk_core`` at 952.4 ps and is a second timing ECO under the same rules, with no RTL change. Its rounds start from the 1.0 GHz revision's final routed database, so the faster grade contains that revision's six swaps, and its touch count is taken against the frozen base (at most 4% of its 59,956 instances, or 2,398). Three percent of 952.4 ps is 28.6 ps, below the specification's floor of 31.25 ps for ``clk_core``, so the revision keeps 31.25 ps. Port budgets keep their shares of the period, and the shift mode is unchanged. Its databases are saved under ``build/fast``, its scripts and notes are the ``fast_round`` files in ``eco/``, and ``signoff/rebun_tlp_fast.toml`` holds it to the frozen base as the 1.0 GHz revision's configuration does.
+
+Hold at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM has one typical view, whose hold check is a flat 50 ps at every pin. The constraints derate the macro's own delays by 10% in place of the cells' 5% to cover the missing corners, but a derate does not reach timing checks, so a hold check at FF or SS rests on the typical figure alone. The SRAM input pins therefore keep 5 ps of hold slack at FF and SS, which is 10% of the view's 50 ps check, the same share as the derate on the macro's delays. The rounds aim at 8 ps on their own timing, because sign-off's extraction has read these pins up to 2 ps lower. The 1.0 GHz revision and the base keep their released figures (1.6 to 3.3 ps at FF on some write pins), and the integration notes say so.
+
+The rounds also mend every other endpoint under 5 ps of hold, because a parent's flat timing can read hold inside a block a few picoseconds worse than the block alone.
