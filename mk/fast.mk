@@ -17,13 +17,14 @@ build/fast/start/rebun_tlp.odb build/fast/start/rebun_tlp.spef &: $(ECO_FINAL).o
 	mkdir -p build/fast/start
 	cp $(ECO_FINAL).odb $(ECO_FINAL).spef build/fast/start/
 
-# endpoints under 20 ps at 952.4 ps by group, and the cells that their paths share
-fast-budget: build/fast/budget/summary.txt
-build/fast/budget/summary.txt: build/fast/start/rebun_tlp.odb build/fast/start/rebun_tlp.spef scripts/endpoint_budget.tcl \
-  $(ECO_LIBRARIES) $(FAST_CONSTRAINTS)
-	mkdir -p build/fast/budget
-	BUDGET_LAYOUT=build/fast/start/rebun_tlp.odb BUDGET_SPEF=build/fast/start/rebun_tlp.spef BUDGET_SDC=constraints/func_fast.sdc \
-	  BUDGET_DIR=build/fast/budget $(call run_layout,scripts/endpoint_budget.tcl,build/fast/budget/budget.log)
+# endpoints under 20 ps at 952.4 ps by group, and the cells that their paths share, before the rounds and after
+fast-budget: build/fast/budget/start/summary.txt build/fast/budget/final/summary.txt
+build/fast/budget/start/summary.txt: build/fast/start/rebun_tlp.odb
+build/fast/budget/final/summary.txt: $(FAST_FINAL).odb
+build/fast/budget/%/summary.txt: scripts/endpoint_budget.tcl $(ECO_LIBRARIES) $(FAST_CONSTRAINTS)
+	mkdir -p $(@D)
+	BUDGET_LAYOUT=$(filter %.odb,$^) BUDGET_SPEF=$(patsubst %.odb,%.spef,$(filter %.odb,$^)) BUDGET_SDC=constraints/func_fast.sdc \
+	  BUDGET_DIR=$(@D) $(call run_layout,scripts/endpoint_budget.tcl,$(@D)/budget.log)
 
 # a round: its script, its start, its folder
 # after each round the instances touched against the frozen base are counted on the round's DEF.

@@ -142,6 +142,23 @@ foreach group {q1_product q3_value quantizer_other stall_loop statistics sram_re
   puts $summary [format "%-16s %9d %10.1f %12.1f" $group [llength $slacks] [lindex $slacks 0] $missing]
 }
 
+# worst endpoint of each group over all endpoints
+puts $summary ""
+puts $summary "worst endpoint of each group"
+set group_worst {}
+foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path endpoint]]
+  set group [path_group [get_full_name [get_property $path startpoint]] $end]
+  if {![dict exists $group_worst $group]} {
+    dict set group_worst $group [list [get_property $path slack] $end]
+  }
+}
+foreach group {q1_product q3_value quantizer_other stall_loop statistics sram_read ports permutation other} {
+  if {[dict exists $group_worst $group]} {
+    puts $summary [format "  %-16s %8.1f  %s" $group {*}[dict get $group_worst $group]]
+  }
+}
+
 # the nearest endpoints over the margin, by group, which a fix must not push under it
 puts $summary ""
 puts $summary "endpoints from the margin to 20 ps over it, by group"
