@@ -33,3 +33,20 @@ rebun_tlp_eco,setup_slack_ns,0.026576
 rebun_tlp_eco,synth_cells,59956
 rebun_tlp_eco,timed_endpoints,52422
 rebun_tlp_eco,wire_length_um,409865
+rebun_tlp_fast,bench_patch_beats_per_cycle,1
+rebun_tlp_fast,bench_workload_end_ns,7071.46
+rebun_tlp_fast,bench_workload_start_ns,1588.89
+rebun_tlp_fast,bench_write_latency_cycles,10
+rebun_tlp_fast,cell_area_um2,9794.26
+rebun_tlp_fast,core_area_um2,23384
+rebun_tlp_fast,die_area_um2,24760.3
+rebun_tlp_fast,excepted_endpoints,5820
+rebun_tlp_fast,exceptions,8
+rebun_tlp_fast,hold_slack_ns,0.005781
+rebun_tlp_fast,max_delays_ns,1
+rebun_tlp_fast,period_ns,0.9524
+rebun_tlp_fast,power_mw,61.203
+rebun_tlp_fast,setup_slack_ns,0.022109
+rebun_tlp_fast,synth_cells,59956
+rebun_tlp_fast,timed_endpoints,52422
+rebun_tlp_fast,wire_length_um,409877
