@@ -1,12 +1,12 @@
 Rebun-TLP integration notes
 ===========================
 
-Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in two revisions. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The timing-ECO revision runs it at 1000 ps (1.0 GHz) and differs from the base layout in six cells. Both passed the whole sign-off (record r007).
+Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in three revisions of one layout. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. All three passed the whole sign-off (records r007 and r009).
 
 Deliverables
 ------------
 
-``make handoff-base`` and ``make handoff-eco`` collect each revision's views in ``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` makes the folder of every revision that the make variable ``REVISIONS`` names. Each folder also holds ``SHA256SUMS`` of its files.
+``make handoff-base``, ``make handoff-eco`` and ``make handoff-fast`` collect the views of the base, the 1.0 GHz and the 1.05 GHz revision in ``build/handoff/base``, ``eco`` and ``fast``, and ``make handoff`` makes all three. Each folder also holds ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Deliverables
      - timing views of the functional mode (libraries ``rebun_tlp_SS``, ``rebun_tlp_TT``, ``rebun_tlp_FF``), each written in a session with its corner alone, from the functional SDC without its driving cells
    * - ``rebun_tlp_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
      - timing views of scan shift (libraries ``rebun_tlp_shift_SS``, ``rebun_tlp_shift_TT``, ``rebun_tlp_shift_FF``), written in the same way from ``shift.sdc`` without its driving cells. All six views describe the same cell, ``rebun_tlp``.
-   * - ``func.sdc`` (base) or ``func_eco.sdc`` (revision), ``shift.sdc``, ``common.sdc``
+   * - ``func.sdc`` (base), ``func_eco.sdc`` (1.0 GHz) or ``func_fast.sdc`` (1.05 GHz), ``shift.sdc``, ``common.sdc``
      - the block's constraints by mode. ``common.sdc`` sources the sign-off tool's port-budget procedures, so it reads only where those are installed.
 
 The functional views describe the functional mode, with ``scan_enable`` held at 0, and have no arcs to ``scan_out``. The shift views describe scan shift at 100 MHz, with both clocks at 10 ns and ``scan_enable`` held at 1: they time ``scan_in`` to the first flop of each chain and the last flop of each chain to ``scan_out``, and the other ports as in the functional views. ``scan_enable`` itself is a constant in both and has no arc. A parent times scan shift with the shift views, its own shift constraints and the shift budgets of section Ports and budgets, and the functional mode with the functional views. Each view carries the block's insertion delay in every arc and its on-chip variation in the setup and hold arcs, but the clock-to-output arcs carry no derate. A parent must therefore apply the block's derates (5% early and late on cell and net delays) to delays and not to timing checks.
@@ -80,7 +80,7 @@ The outline is 197.64 um by 125.28 um, and the core sits 2.16 um inside it on ev
 Layers and keep-outs
 --------------------
 
-The block routes its signals on M1 to M7, and the abstract blocks M1 to M7 over the whole outline, together with the implant layers of the block's threshold voltages (LVTN and LVTP, and in the revision also SLVTN and SLVTP). The parent may route over the block on M8 and M9 only, and reaches each signal pin at the outline on the pin's own layer. The west edge has a pin on every fourth or fifth M4 track (0.048 um pitch) from 6.16 to 122.12 um, so the parent's stream wiring takes most of that edge's M4 tracks up to the outline.
+The block routes its signals on M1 to M7, and the abstract blocks M1 to M7 over the whole outline, together with the implant layers of the block's threshold voltages (LVTN and LVTP, and in the 1.0 GHz and 1.05 GHz revisions also SLVTN and SLVTP). The parent may route over the block on M8 and M9 only, and reaches each signal pin at the outline on the pin's own layer. The west edge has a pin on every fourth or fifth M4 track (0.048 um pitch) from 6.16 to 122.12 um, so the parent's stream wiring takes most of that edge's M4 tracks up to the outline.
 
 The supply pins are 18 VDD and 18 VSS straps on M7, vertical, 0.544 um wide, running the full height at a pitch of 10.8 um. The VDD straps are centred at x = 8.232 + 10.8 k um and the VSS straps at x = 7.560 + 10.8 k um (k = 0 to 17). The parent grid feeds every strap from M8 at y = 12, 36, 60, 84 and 108 um, which are the sources of the block's drop analysis below. A different feed pitch changes the block's drop and must be analysed again.
 
@@ -96,35 +96,41 @@ Every budget is a share of the period of the port's clock, counted from the bloc
      - Clock
      - Share
      - Base (1041.6 ps)
-     - Revision (1000 ps)
+     - 1.0 GHz (1000 ps)
+     - 1.05 GHz (952.4 ps)
      - Load
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` (in)
      - ``clk_core``
      - 40%
      - 416.6 ps
      - 400 ps
+     - 381.0 ps
      - 
    * - ``s_axis_tready`` (out)
      - ``clk_core``
      - 40%
      - 416.6 ps
      - 400 ps
+     - 381.0 ps
      - 4 fF
    * - ``operand_ready`` (in)
      - ``clk_core``
      - 50%
      - 520.8 ps
      - 500 ps
+     - 476.2 ps
      - 
    * - ``operand_data``, ``operand_valid``, ``operand_last``, ``operand_frame_end`` (out)
      - ``clk_core``
      - 50%
      - 520.8 ps
      - 500 ps
+     - 476.2 ps
      - 10 fF
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
      - ``clk_reg``
      - 45%
+     - 2250 ps
      - 2250 ps
      - 2250 ps
      - 
@@ -133,10 +139,12 @@ Every budget is a share of the period of the port's clock, counted from the bloc
      - 45%
      - 2250 ps
      - 2250 ps
+     - 2250 ps
      - 4 fF
    * - ``scan_enable``, ``scan_in``, ``scan_out`` in shift
      - both clocks at 10 ns
      - 40%
+     - 4000 ps
      - 4000 ps
      - 4000 ps
      - 4 fF
@@ -148,7 +156,7 @@ Clocks
 
 ``clk_core`` enters on the west edge and ``clk_reg`` on the south edge, both at the southwest corner. The two clocks are asynchronous, and every crossing between them is inside the block. Inside, a trunk runs from the corner to the centre of the block and drives the tree below it.
 
-The four copies sit on one clock spine. The parent balances the spine so that its own registers on the stream, operand and register ports are clocked at the block's mean register arrival, since the block's budgets count from there. The arrivals below were measured in the flat timing of the parent check on both revisions (record r007), with a BUFx2 driving each clock pin. The mean is midway between early and late arrival under the block's derates, over every register (the SRAM clock pins and the clock gates excluded). The reference register is the register nearest that mean, from which the block's SDC counts its budgets, late for maximum and early for minimum delays.
+The four copies sit on one clock spine. The parent balances the spine so that its own registers on the stream, operand and register ports are clocked at the block's mean register arrival, since the block's budgets count from there. The arrivals below were measured in the flat timing of the parent check on every revision (records r007 and r009), with a BUFx2 driving each clock pin. The mean is midway between early and late arrival under the block's derates, over every register (the SRAM clock pins and the clock gates excluded). The reference register is the register nearest that mean, from which the block's SDC counts its budgets, late for maximum and early for minimum delays.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +190,9 @@ The four copies sit on one clock spine. The parent balances the spine so that it
      - 61.2
      - 55.5, 66.9
 
-The revision has the same reference registers as the base, and its arrivals agree with the base's to 0.001 ps at every corner. The BUFx2 and the wire to the first cell behind the pin take 5.4 to 7.6 ps of the ``clk_core`` figures at SS, and 12.5 to 15.4 ps of the ``clk_reg`` figures.
+The two ECO revisions have the same reference registers as the base, and their arrivals agree with the base's to 0.001 ps at every corner. The BUFx2 and the wire to the first cell behind the pin take 5.4 to 7.6 ps of the ``clk_core`` figures at SS, and 12.5 to 15.4 ps of the ``clk_reg`` figures.
 
-The clock check (``make clock-check`` on the base, and its counterpart among the revision's own checks) times the late arrival of ``clk_core`` at its 12,058 register and SRAM clock pins without derates. It gave the same figures for both revisions in both modes (record r007).
+The clock check (``make clock-check`` on the base, and its counterpart among each ECO revision's own checks) times the late arrival of ``clk_core`` at its 12,058 register and SRAM clock pins without derates. It gave the same figures for all three revisions in both modes (records r007 and r009).
 
 .. list-table::
    :header-rows: 1
@@ -244,81 +252,94 @@ The register port is a four-phase level handshake on ``clk_reg``, and the regist
 Power and drop
 --------------
 
-The figures come from the whole sign-off of the base and of the revision (record r007), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base and 3.11 to 3.14 mW in the revision, so the SRAM share and the drop are estimates.
+The figures come from the whole sign-off of each revision (the base and the 1.0 GHz revision in records r007 and r009, the 1.05 GHz revision in record r009), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base, 3.11 to 3.14 mW at 1.0 GHz and 3.24 to 3.28 mW at 1.05 GHz, so the SRAM share and the drop are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base
-     - Revision
+     - 1.0 GHz
+     - 1.05 GHz
    * - power in the workload
      - 56.3 mW
      - 58.0 mW
+     - 61.2 mW
    * - of which the eight SRAMs
      - 24.1 mW
      - 25.0 mW
+     - 26.1 mW
    * - of which the clock network
      - 8.3 mW
      - 8.7 mW
+     - 9.1 mW
    * - of which leakage
-     - 1.1 mW
-     - 1.1 mW
+     - 1.115 mW
+     - 1.115 mW
+     - 1.117 mW
    * - static drop, worst rail
      - 1.60% (11.2 mV), limit 3%
      - 1.66% (11.6 mV)
+     - 1.73% (12.1 mV)
    * - static drop, worst standard-cell pin
      - 1.29% (9.0 mV)
      - 1.34% (9.4 mV)
+     - 1.41% (9.9 mV)
 
-The worst point of each rail is the supply pin of SRAM bank 5 in the north row, on both revisions, and the worst standard-cell pins lie in the north half of the bank columns. Four copies take about 225 mW in the workload at the base's period and 232 mW at the revision's. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
+The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----
 
-Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Chains 0 to 10 run on ``clk_core`` and hold 1,095 or 1,096 flops each, and chain 11 runs on ``clk_reg`` with 86 flops (record r007). The revision has the same chains. ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
+Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. Chains 0 to 10 run on ``clk_core`` and hold 1,095 or 1,096 flops each, and chain 11 runs on ``clk_reg`` with 86 flops (record r007). The ECO revisions have the same chains. ``scan_enable`` is also the test enable of every clock gate and must be low in functional mode. The four reset-synchronizer flops are not on a chain, so the resets must be held inactive during shift.
 
 Parent check
 ------------
 
-``make parent-check-base`` and ``make parent-check-eco`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths, first in the functional mode and then in scan shift. Each target runs both comparisons and fails if either fails. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the block's own file of the mode under check (the revision's functional file, or ``shift.sdc``), with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
+``make parent-check-base``, ``make parent-check-eco`` and ``make parent-check-fast`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths, first in the functional mode and then in scan shift. Each target runs both comparisons and fails if either fails. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the block's own file of the mode under check (the revision's functional file, or ``shift.sdc``), with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
 
-The flat side reads the routed netlist, its SPEF and the block's own SDC of the same mode. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On both revisions the check passed in the functional mode (record r007), with the figures below.
+The flat side reads the routed netlist, its SPEF and the block's own SDC of the same mode. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On every revision the check passed in the functional mode (records r007 and r009), with the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - SS setup, base, view and flat (ps)
-     - SS setup, revision, view and flat (ps)
+     - SS setup, 1.0 GHz, view and flat (ps)
+     - SS setup, 1.05 GHz, view and flat (ps)
      - Difference (ps)
      - FF hold, view and flat (ps)
      - Difference (ps)
    * - ``s_axis`` inputs (515)
      - 168.5, 168.5
      - 143.6, 143.6
+     - 115.0, 115.0
      - 0.0
      - 7.1, 7.2
      - -0.1
    * - ``s_axis_tready``
      - 185.8, 213.9
      - 160.8, 188.9
+     - 132.2, 160.4
      - -28.1, credit 27.6
      - 56.9, 64.3
      - -7.4, credit 7.3
    * - operand outputs (259)
      - 202.4, 225.0
      - 181.6, 204.2
+     - 157.8, 180.4
      - -22.5, credit 21.9
      - 19.5, 26.8
      - -7.3, credit 7.3
    * - ``operand_ready``
      - 107.2, 107.2
      - 86.4, 86.4
+     - 62.6, 62.6
      - 0.0
      - 8.7, 8.8
      - -0.1
    * - ``reg_*`` inputs (50)
+     - 2369.3, 2369.1
      - 2369.3, 2369.1
      - 2369.3, 2369.1
      - +0.1
@@ -327,19 +348,21 @@ The flat side reads the routed netlist, its SPEF and the block's own SDC of the 
    * - ``reg_*`` outputs (34)
      - 2387.0, 2396.3
      - 2387.0, 2396.3
+     - 2387.0, 2396.3
      - -9.3, credit 8.6
      - 37.0, 40.9
      - -3.9
    * - ``scan_in``, ``scan_enable`` (13)
      - 375.8, 376.0
      - 350.8, 351.1
+     - 322.3, 322.5
      - -0.3
-     - 1.0, 0.7
+     - 1.0, 0.7 (1.05 GHz: 9.6, 9.7)
      - +0.2
 
-The two revisions differ only in the setup slack of the ``clk_core`` groups, which the shorter period lowers by 20.8 to 25.0 ps. Their differences between view and flat timing, and their hold figures, are the same. In these two checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS.
+The revisions differ in the setup slack of the ``clk_core`` groups, which each shorter period lowers (by 20.8 to 25.0 ps at 1000 ps and by 44.6 to 53.6 ps at 952.4 ps), and the 1.05 GHz revision also in the hold of the scan inputs, whose thinnest path (``scan_in[7]``) has a delay cell there. Their differences between view and flat timing, and their other hold figures, are the same. In these checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS.
 
-In scan shift the parent reads the shift views with ``shift.sdc`` and the parent's common part, so it takes the block's shift clocks (both at 10 ns), its 300 ps setup uncertainty, its shares (40% of 10 ns on every port) and the case analysis that holds ``scan_enable`` at 1. The flat side reads the routed netlist, its SPEF and ``shift.sdc``. The reference registers and their arrivals are those of the functional mode (section Clocks) at every corner. The comparison has the same checks, bound and credit rule, and it also fails if the scan inputs or ``scan_out`` are untimed on both sides. The figures below come from ``make parent-check-base`` and ``make parent-check-eco``, which passed in both modes and gave the functional figures above again. The two revisions give the same shift figures to the last reported digit, because shift runs both at the same period and none of the revision's six cells is on a port's worst path.
+In scan shift the parent reads the shift views with ``shift.sdc`` and the parent's common part, so it takes the block's shift clocks (both at 10 ns), its 300 ps setup uncertainty, its shares (40% of 10 ns on every port) and the case analysis that holds ``scan_enable`` at 1. The flat side reads the routed netlist, its SPEF and ``shift.sdc``. The reference registers and their arrivals are those of the functional mode (section Clocks) at every corner. The comparison has the same checks, bound and credit rule, and it also fails if the scan inputs or ``scan_out`` are untimed on both sides. The figures below come from ``make parent-check-base`` and ``make parent-check-eco``, which passed in both modes and gave the functional figures above again. The two give the same shift figures to the last reported digit, because shift runs both at the same period and none of the 1.0 GHz revision's six cells is on a port's worst path. ``make parent-check-fast`` gave the same figures in shift, but for the hold of the scan inputs at FF (9.6 ps in the parent, 9.7 ps flat).
 
 .. list-table::
    :header-rows: 1
@@ -392,34 +415,51 @@ In scan shift the parent reads the shift views with ``shift.sdc`` and the parent
 
 In shift every port but the resets, ``scan_out`` included, is within 0.7 ps of flat timing without clock reconvergence credit at every corner, for setup and for hold. ``scan_out`` reads lower in the parent by the credit, as the other outputs do, by up to 28.1 ps on one port (``scan_out[3]`` at SS setup) and 12.8 ps for the group's worst port. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. The other ports have the same arcs as in the functional views: their setup slacks differ from the functional ones by the change of period, uncertainty and budget alone, to 0.002 ps, and their hold slacks by at most 0.4 ps. The thinnest port is ``scan_in[7]``, whose hold at FF is 0.7 ps in flat timing and 1.0 ps in the parent, as in the functional mode. ``scan_enable`` is a constant in shift and is untimed on both sides, and the resets read as in the functional mode.
 
-Base and revision
------------------
+Revisions
+---------
 
-The revision is a timing ECO of the frozen base layout. It swaps six LVT cells on the quantizer's setup paths for the SLVT cells of the same function and size, moves no cell and routes no net again (ECO round 1: setup margin at 1.0 GHz, section Changes). Its sign-off found its ports, pin order, pins, outline, logic and clock tree unchanged from the base. The pins, the clock arrivals, the scan chains and the register map above therefore serve for both. The abstract of the revision is the base's, with SLVTN and SLVTP added to its blocked layers. The Liberty views differ in the minimum period of ``clk_core`` (987.6 ps at SS in the base and 979.1 ps in the revision) and otherwise by no more than 0.01 ps. The figures below are from record r007.
+The 1.0 GHz and 1.05 GHz revisions are timing ECOs of the frozen base layout. The 1.0 GHz revision swaps six LVT cells on the quantizer's setup paths for the SLVT cells of the same function and size, moves no cell and routes no net again (ECO round 1: setup margin at 1.0 GHz, section Changes). The 1.05 GHz revision starts from the 1.0 GHz layout, swaps 282 more LVT cells on the quantizer's and two statistics counters' setup paths for their SLVT twins (1.05 GHz round 1: setup margin by threshold swaps), and adds nine delay cells ahead of SRAM write pins and one scan input (1.05 GHz round 2: hold margin at the SRAM pins), which routed 18 nets again. Sign-off found the ports, pin order, pins, outline, logic and clock tree of both unchanged from the base. The pins, the clock arrivals, the scan chains and the register map above therefore serve for all three. The abstract of each ECO revision is the base's, with SLVTN and SLVTP added to its blocked layers. The functional Liberty views differ in the minimum period of ``clk_core`` (987.6 ps at SS in the base, 979.1 ps at 1.0 GHz and 932.3 ps at 1.05 GHz) and in the hold of the scan inputs at 1.05 GHz, and otherwise by no more than 0.01 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Base
-     - Revision
+     - 1.0 GHz
+     - 1.05 GHz
    * - ``clk_core`` period
      - 1041.6 ps
      - 1000 ps
+     - 952.4 ps
    * - ``clk_core`` setup uncertainty
      - 31.25 ps (3%)
      - 31.25 ps (3.125%)
+     - 31.25 ps (3.28%)
    * - functional SDC
      - ``func.sdc``
      - ``func_eco.sdc``
-   * - cells
+     - ``func_fast.sdc``
+   * - cells against the base
      - LVT only
-     - LVT, and SLVT in six cells (0.01% of 59,956)
+     - six swapped to SLVT (0.01% of 59,956)
+     - 288 swapped to SLVT and nine added (0.50%)
    * - setup slack, func SS
      - +61.1 ps
      - +26.6 ps
+     - +22.1 ps
    * - hold slack, func FF
-     - +1.1 ps
-     - +1.1 ps
+     - +1.1 ps (``scan_in[7]``)
+     - +1.1 ps (``scan_in[7]``)
+     - +5.8 ps
+   * - hold slack of the SRAM pins, func FF
+     - +1.6 ps (bank 7 ``waddr_in[0]``)
+     - +1.6 ps (bank 7 ``waddr_in[0]``)
+     - +6.7 ps (bank 5 ``waddr_in[0]``)
+   * - record
+     - r007
+     - r007
+     - r009
 
-The clock tree and the clock arrivals of the two revisions are the same (section Clocks). The revision takes 1.7 mW more in the workload, because it runs the same work in a shorter time, and its worst drop is 0.06 percentage points higher (section Power and drop). Both passed the parent check (section Parent check).
+The SRAM has a typical view only, and its hold checks carry no derate, so the 1.05 GHz revision keeps 5 ps of hold at every SRAM input pin at FF and SS, as the implementation plan sets (section 1.05 GHz revision). The base and the 1.0 GHz revision were released before that margin was set and keep their figures: four SRAM write pins hold under 5 ps at FF (bank 7 ``waddr_in[0]`` at +1.6 ps, bank 5 ``wdata_in[50]`` and ``wdata_in[56]`` at +2.8 and +3.3 ps, bank 1 ``waddr_in[1]`` at +4.6 ps), and every SRAM pin holds more than 50 ps at SS. These pins are inside the block and no parent constraint reaches them, so a chip that needs that margin at FF takes the 1.05 GHz revision.
+
+The clock tree and the clock arrivals of the three revisions are the same (section Clocks). Each faster revision takes more power in the workload, because it runs the same work in a shorter time, and the 1.05 GHz revision's SLVT cells add leakage (section Power and drop). All three passed the parent check in both modes (section Parent check).
