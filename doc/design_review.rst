@@ -175,7 +175,17 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - No change. The specified clocks (200 MHz against 960 MHz or 1.0 GHz) meet the condition. Whether steady clocks at similar rates can do the same was not examined.
      - proof ``formal-survivors`` (survivor 94, tasks proof and fast_reg)
    * - R33
-     - Hold at FF is closed with 1.1 ps in hand in both revisions, on a scan input into a Benes middle-stage flop. A parent that times the block flat may see a few picoseconds less.
+     - Hold at FF is closed with 1.1 ps in hand in the base and the 1.0 GHz revision, on a scan input into a Benes middle-stage flop. A parent that times the block flat may see a few picoseconds less.
      - low
-     - No change in the block. The parent check compares the views with flat timing of the block, and the integration notes give the clock arrivals to balance to.
+     - No change in the released revisions. The parent check compares the views with flat timing of the block, and the integration notes give the clock arrivals to balance to. The 1.05 GHz revision puts a delay cell on that path and mends every endpoint under 5 ps.
      - sign-off slack of both revisions, parent check (record r007)
+   * - R34
+     - The SRAM write pins close hold at FF with 1.6 to 4.6 ps in the base and the 1.0 GHz revision. Their hold checks come from the macro's typical-only view, and the derate that covers the missing corners reaches the macro's delays but not its checks.
+     - medium
+     - The 1.05 GHz revision keeps 5 ps of hold at every SRAM pin at FF and SS, 10% of the view's 50 ps check, with delay cells ahead of nine nets. The released revisions keep their figures, and the integration notes say so.
+     - sign-off slack of the 1.05 GHz revision, its round 2 (record r009)
+   * - R35
+     - At 952.4 ps, 302 setup endpoints of the 1.0 GHz revision lie under the 20 ps that the typical-only SRAM views call for, down to -26.7 ps, all in the quantizer lanes and two statistics counters. The frozen clock tree launches ``order_field`` late, and the product trees and the zero-point add are FAx1, which has no larger size.
+     - medium
+     - The 1.05 GHz revision swaps 282 cells on the shared paths to their SLVT twins, weighted by the slack that their endpoints miss, and keeps the stall loop at +20.5 ps.
+     - endpoint budget before and after (record r008), sign-off slack of the 1.05 GHz revision (record r009)

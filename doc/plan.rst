@@ -342,7 +342,7 @@ The RTL is frozen from the first whole sign-off run on (record r004). It passes 
 Frozen base
 -----------
 
-The base's logic, clock tree, macro placement, pins, outline and power grid are frozen from record r006 on. The frozen database and netlist are rebuilt by ``make final gds`` at commit 67f4b23, the last commit that changed an input of the base (RTL, synthesis script, constraints of the base, layout scripts), or at any later commit that leaves those inputs as they are. It writes ``build/final/rebun_tlp.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, from which the 1.0 GHz revision starts. The build is deterministic at the fixed thread count: a second build of the same commit gave a byte-identical DEF and netlist.
+The base's logic, clock tree, macro placement, pins, outline and power grid are frozen from record r006 on. The frozen database and netlist are rebuilt by ``make final gds`` at commit 67f4b23, the last commit that changed an input of the base (RTL, synthesis script, constraints of the base, layout scripts), or at any later commit that leaves those inputs as they are. It writes ``build/final/rebun_tlp.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, from which the 1.0 GHz revision starts. The build is deterministic at the fixed thread count: a clean build at a later commit gave the DEF, netlist, database and SPEF of record r007 byte for byte, and a GDS that differs only in its date records (record r009).
 
 Timing-ECO revision
 -------------------
@@ -352,7 +352,7 @@ The 1.0 GHz revision is a timing ECO on the frozen base's routed database, with 
 1.05 GHz revision
 -----------------
 
-The 1.05 GHz revision runs ``clk_core`` at 952.4 ps and is a second timing ECO under the same rules, with no RTL change. Its rounds start from the 1.0 GHz revision's final routed database, so the faster grade contains that revision's six swaps, and its touch count is taken against the frozen base (at most 4% of its 59,956 instances, or 2,398). Three percent of 952.4 ps is 28.6 ps, below the specification's floor of 31.25 ps for ``clk_core``, so the revision keeps 31.25 ps. Port budgets keep their shares of the period, and the shift mode is unchanged. Its databases are saved under ``build/fast``, its scripts and notes are the ``fast_round`` files in ``eco/``, and ``signoff/rebun_tlp_fast.toml`` holds it to the frozen base as the 1.0 GHz revision's configuration does.
+The 1.05 GHz revision runs ``clk_core`` at 952.4 ps and is a second timing ECO under the same rules, with no RTL change. Its rounds start from the 1.0 GHz revision's final routed database, so the faster grade contains that revision's six swaps, and its touch count is taken against the frozen base (at most 4% of its 59,956 instances, or 2,398). Three percent of 952.4 ps is 28.6 ps, below the specification's floor of 31.25 ps for ``clk_core``, so the revision keeps 31.25 ps. Port budgets keep their shares of the period, and the shift mode is unchanged. Its databases are saved under ``build/fast`` and built by ``make fast-round1 fast-round2 fast-final fast-gds``, its scripts and notes are the ``fast_round`` files in ``eco/``, and ``signoff/rebun_tlp_fast.toml`` holds it to the frozen base as the 1.0 GHz revision's configuration does.
 
 Hold at the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,10 @@ Testbench
      - Package ``bench_random``: the testbench random source, sample values and random descriptor entries
    * - ``tb/bank_probe.sv``
      - Record of every bank write, used for the write latency figure
+   * - ``tb/pending``
+     - the open items of sign-off, one a row with its reason (none at present)
+
+The testbench is locked with the sign-off limits while the speed grades are built, so the bench, its workload and its checks are those of release 1.0, and sign-off's lock check fails on any change under ``tb/``. An open item goes into ``tb/pending`` with its reason, as the locked list allows.
 
 The model quantizes each sample with exact integer arithmetic in units of 2\ :sup:`-48` with a sticky bit, which is exact at every rounding point of INT8 and E4M3. It passes the bytes through the nine-stage network from the switch bits, places the four words with ``group_base``, ``inner``, the offsets, the step and the group settings, and closes blocks after 128 beats, at the frame's last beat, at an early frame start and when ``CONTROL.enable`` is cleared. A closed block gives tile rows 0 to T. Rows that no word wrote read as zero. Bytes of a written row that the block did not write take the last value written at that place in the same half, where the halves alternate block by block from the last core reset. Bytes never written since power-up or since a core reset are not compared.
 
@@ -213,7 +217,7 @@ Sign-off still counts the four proved survivors as survivors: its own proofs cut
 Own checks and their faults
 ---------------------------
 
-The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the revision's all ten.
+The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the configuration of each ECO revision all ten. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout.
 
 .. list-table::
    :header-rows: 1
