@@ -1,5 +1,5 @@
 r008: the 1.0 GHz revision timed at 952.4 ps, and the plan of the rounds
-======================================================================
+========================================================================
 
 Before the first round of the 1.05 GHz revision, the 1.0 GHz revision's final database was timed at 952.4 ps with its own extraction, at SS, with 31.25 ps of setup uncertainty (``make fast-budget``, which runs ``scripts/endpoint_budget.tcl`` on ``build/fast/start``). The script lists every setup endpoint under the 20 ps aim by group, counts how many of those endpoints' worst paths pass through each cell, and for the 60 most shared cells measures what a swap to the SLVT twin gives back, summed over all endpoints under the aim.
 
