@@ -78,3 +78,21 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 9,794 placed
      - ``r007_revision_and_release.rst``
+   * - r008
+     - timing of the 1.0 GHz layout at 952.4 ps
+     - -26.7 at 952.4 ps, 302 endpoints under 20 ps
+     - not taken
+     - +1.1 (FF)
+     - as r007
+     - as r007
+     - 9,794 placed
+     - ``r008_fast_budget.rst``
+   * - r009
+     - whole sign-off of three revisions from a clean checkout, PASS
+     - 0 (+61.1 base, +26.6 at 1.0 GHz, +22.1 at 1.05 GHz)
+     - 0
+     - +1.1 (FF), +5.8 at 1.05 GHz
+     - 0
+     - 0
+     - 9,794 placed
+     - ``r009_fast_and_release.rst``
