@@ -60,7 +60,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - 2.5 ns
      - Planar 224 x 224 with C = 4 and a row-major program (rows of seven beats), then W = 100 with zero-filled row ends, random valid and ready.
      - O2
-     - 7,800
+     - 8,500
    * - ``interleaved``
      - 2.5 ns
      - C = 16 over five blocks, failing on any cycle with ``s_axis_tready`` low, on any change of ``STALL_CYCLES`` and on any gap in the operand beats of a closed block. C = 4 with a two-entry program over rows of three beats, wrong row start flags counted in ``ROW_ERRORS`` and ``STATUS.row_error`` with its W1C, and the aliases of ``channels_log2`` 6 and order 3.
@@ -112,7 +112,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - O1
      - 6,400
 
-All runs together take about 77,800 ``clk_core`` cycles (77,773 in the bench/mutants run of 2026-12-26) and about 2 seconds in Verilator. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
+The cycle counts are those of the bench run of 2026-12-26 (``signoff run signoff/rebun_tlp.toml --only bench``), in which all runs together took 78,110 ``clk_core`` cycles at 1.0416 ns and 3.8 seconds in Verilator. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
 
 Reference patch programs
 ------------------------
