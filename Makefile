@@ -1,3 +1,9 @@
+# layout stages write below B, the base's build folder unless a derivative names its own
+B ?= build
+LAYOUT_SETTINGS ?=
+export LAYOUT_BUILD = $(B)
+export LAYOUT_SETTINGS
+
 include tools/tools.mk
 include mk/backend.mk
 include mk/checks.mk
@@ -9,8 +15,9 @@ include mk/formal.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-LIBRARIES := flow/libraries.tcl
-BUILD_REAL = $(realpath build)
+LIBRARIES := flow/libraries.tcl $(LAYOUT_SETTINGS)
+BUILD_REAL = $(realpath $(B))
+SIGNOFF_CONFIG ?= signoff/rebun_tlp.toml
 
 .PHONY: all synth floorplan place timing picture equiv early floorplan-check ci-flow ci-checks runtimes clean
 .DELETE_ON_ERROR:
@@ -25,12 +32,15 @@ STAMP_floorplan := flow/floorplan.tcl $(LIBRARIES) $(CONSTRAINTS)
 STAMP_scan_swap := flow/scan_swap.tcl $(LIBRARIES)
 STAMP_global_place := flow/global_place.tcl $(LIBRARIES) $(CONSTRAINTS)
 STAMP_scan_stitch := flow/scan_stitch.tcl $(LIBRARIES)
-STAMP_detail_place := flow/detail_place.tcl $(LIBRARIES) $(CONSTRAINTS)
+STAMP_detail_place := flow/detail_place.tcl flow/spare_cells.tcl $(LIBRARIES) $(CONSTRAINTS)
 
-build/stamps/%.sha: FORCE
-	@mkdir -p build/stamps
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+define stamp_rule
+$(1)/stamps/%.sha: FORCE
+	@mkdir -p $(1)/stamps
+	@sha256sum $$(STAMP_$$*) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+$(foreach folder,$(sort build $(B)),$(eval $(call stamp_rule,$(folder))))
 
 FORCE:
 
@@ -41,60 +51,61 @@ build/synth/rebun_tlp.v: build/stamps/synth.sha
 	$(call run_synthesis,build/synth,constraints/func.sdc,$(RTL))
 
 # floorplan, scan swap, placement
-floorplan: build/floorplan/floorplan.odb
-build/floorplan/floorplan.odb: build/synth/rebun_tlp.v build/stamps/floorplan.sha
-	mkdir -p build/floorplan
-	$(call run_layout,flow/floorplan.tcl,build/floorplan/floorplan.log)
+floorplan: $(B)/floorplan/floorplan.odb
+$(B)/floorplan/floorplan.odb: build/synth/rebun_tlp.v $(B)/stamps/floorplan.sha
+	mkdir -p $(B)/floorplan
+	$(call run_layout,flow/floorplan.tcl,$(B)/floorplan/floorplan.log)
 
-build/scan/swapped.odb: build/floorplan/floorplan.odb build/stamps/scan_swap.sha
-	mkdir -p build/scan
-	$(call run_layout,flow/scan_swap.tcl,build/scan/scan_swap.log)
+$(B)/scan/swapped.odb: $(B)/floorplan/floorplan.odb $(B)/stamps/scan_swap.sha
+	mkdir -p $(B)/scan
+	$(call run_layout,flow/scan_swap.tcl,$(B)/scan/scan_swap.log)
 
-build/place/global.odb: build/scan/swapped.odb build/stamps/global_place.sha
-	mkdir -p build/place
-	$(call run_layout,flow/global_place.tcl,build/place/global_place.log)
+$(B)/place/global.odb: $(B)/scan/swapped.odb $(B)/stamps/global_place.sha
+	mkdir -p $(B)/place
+	$(call run_layout,flow/global_place.tcl,$(B)/place/global_place.log)
 
-build/scan/stitched.odb: build/place/global.odb build/stamps/scan_stitch.sha
-	$(call run_layout,flow/scan_stitch.tcl,build/scan/scan_stitch.log)
+$(B)/scan/stitched.odb: $(B)/place/global.odb $(B)/stamps/scan_stitch.sha
+	$(call run_layout,flow/scan_stitch.tcl,$(B)/scan/scan_stitch.log)
 
-place: build/place/placed.odb
-build/place/placed.odb: build/scan/stitched.odb build/stamps/detail_place.sha
-	$(call run_layout,flow/detail_place.tcl,build/place/detail_place.log)
+place: $(B)/place/placed.odb
+$(B)/place/placed.odb: $(B)/scan/stitched.odb $(B)/stamps/detail_place.sha
+	$(call run_layout,flow/detail_place.tcl,$(B)/place/detail_place.log)
 
 # timing at the slow corner, ideal clocks, at the base period and at the 1.0 GHz revision's
-timing: build/timing/func/summary.rpt build/timing/func_1000/summary.rpt
-build/timing/func/summary.rpt: flow/timing.tcl build/place/placed.odb $(LIBRARIES) $(CONSTRAINTS)
-	mkdir -p build/timing
-	$(call run_layout,flow/timing.tcl,build/timing/func.log)
-build/timing/func_1000/summary.rpt: flow/timing.tcl build/place/placed.odb $(LIBRARIES) $(CONSTRAINTS)
-	mkdir -p build/timing
-	CORE_PERIOD=1000 $(call run_layout,flow/timing.tcl,build/timing/func_1000.log)
+timing: $(B)/timing/func/summary.rpt $(B)/timing/func_1000/summary.rpt
+$(B)/timing/func/summary.rpt: flow/timing.tcl $(B)/place/placed.odb $(LIBRARIES) $(CONSTRAINTS)
+	mkdir -p $(B)/timing
+	$(call run_layout,flow/timing.tcl,$(B)/timing/func.log)
+$(B)/timing/func_1000/summary.rpt: flow/timing.tcl $(B)/place/placed.odb $(LIBRARIES) $(CONSTRAINTS)
+	mkdir -p $(B)/timing
+	CORE_PERIOD=1000 $(call run_layout,flow/timing.tcl,$(B)/timing/func_1000.log)
 
 # picture of the placed layout
-picture: build/picture/placed.png
-build/picture/placed.png: flow/picture.tcl build/place/placed.odb
-	mkdir -p build/picture
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/picture/picture.log 2>&1 || (tail -20 build/picture/picture.log; false)
+picture: $(B)/picture/placed.png
+$(B)/picture/placed.png: flow/picture.tcl $(B)/place/placed.odb
+	mkdir -p $(B)/picture
+	PICTURE_DEF=$(B)/place/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(B)/picture/picture.log 2>&1 || (tail -20 $(B)/picture/picture.log; false)
 
 # equivalence of the placed netlist with the RTL
-equiv: build/equiv/result.txt
-build/equiv/result.txt: build/place/placed.odb tools/tools.mk $(RTL)
-	$(call run_equivalence,$(BUILD_REAL)/equiv,build/place/placed.v,$(RTL))
+equiv: $(B)/equiv/result.txt
+$(B)/equiv/result.txt: $(B)/place/placed.odb tools/tools.mk $(RTL)
+	$(call run_equivalence,$(BUILD_REAL)/equiv,$(B)/place/placed.v,$(RTL))
 
 # constraints and taps before routing
-early: build/place/placed.odb
-	signoff run signoff/rebun_tlp.toml --early build/place/placed.def --out build/signoff_early
+early: $(B)/place/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/placed.def --out $(B)/signoff_early
 
 # floorplan and scan targets
-floorplan-check: build/place/placed.odb
-	python3 scripts/check_floorplan.py --def build/place/placed.def --chains build/scan/chains.txt
+floorplan-check: $(B)/place/placed.odb
+	python3 scripts/check_floorplan.py --def $(B)/place/placed.def --chains $(B)/scan/chains.txt
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
-ci-checks: build/place/placed.odb flow/ci_checks.tcl
-	$(call run_layout,flow/ci_checks.tcl,build/place/ci_checks.log)
+ci-checks: $(B)/place/placed.odb flow/ci_checks.tcl
+	$(call run_layout,flow/ci_checks.tcl,$(B)/place/ci_checks.log)
 
 # global placement, stitching and legalization, then the checks
-ci-flow: build/place/placed.odb
+ci-flow: $(B)/place/placed.odb
 	$(MAKE) ci-checks
 	$(MAKE) floorplan-check
 	$(MAKE) early
@@ -104,7 +115,7 @@ runtimes:
 	@for file in build/*/runtime*.txt; do printf '%-48s %s s\n' $$file "$$(tail -1 $$file)"; done
 
 clean:
-	rm -rf build/synth build/floorplan build/scan build/place build/timing build/picture build/equiv build/signoff_early
+	rm -rf build/synth $(B)/floorplan $(B)/scan $(B)/place $(B)/timing $(B)/picture $(B)/equiv $(B)/signoff_early
 
 # continuous integration
 # The function checks run on the RTL and bench alone; the flow goes to stitched
@@ -120,7 +131,7 @@ model-check:
 	python3 model/check_model.py
 
 signoff-function:
-	signoff run signoff/rebun_tlp.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+	signoff run signoff/rebun_tlp.toml --only $(SIGNOFF_CI_CHECKS) --out $(B)/signoff_ci
 
 # small pictures for the documents, scaled from the layout pictures
 .PHONY: doc-images

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/place/placed.odb
+read_db $build/place/placed.odb
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set failures {}

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db build/place/placed.odb
+read_db $build/place/placed.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -132,5 +132,5 @@ foreach corner $corners {
 }
 report_clock_skew
 
-file mkdir build/cts
-write_db build/cts/clock_tree.odb
+file mkdir $build/cts
+write_db $build/cts/clock_tree.odb

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/scan/stitched.odb
+read_db $build/scan/stitched.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -14,14 +14,19 @@ unset_case_analysis [get_ports scan_enable]
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
 
-# supplies of the repair buffers
+# spare cells, where the layout's settings ask for them
+if {[layout_setting spare_columns 0] > 0} {
+  source flow/spare_cells.tcl
+}
+
+# supplies of the repair and spare cells
 global_connect
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db build/place/placed.odb
-write_def build/place/placed.def
-write_verilog build/place/placed.v
+write_db $build/place/placed.odb
+write_def $build/place/placed.def
+write_verilog $build/place/placed.v
 report_design_area

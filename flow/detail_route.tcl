@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db build/route/global.odb
+read_db $build/route/global.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -10,9 +10,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # antennas
 check_antennas
 
-write_db build/route/routed.odb
+write_db $build/route/routed.odb

@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set tech_units [$block getDefUnits]
 
 # outline
-# the core was sized once, from the first scan netlist at 48% utilization and 1.6:1, and is held fixed
-# from then on, so that a later netlist cannot move the outline.
+# the base's core was sized once, from the first scan netlist at 48% utilization and 1.6:1, and is held
+# fixed from then on, so that a later netlist cannot move the outline. A derivative gives its own counts.
 set site_width 0.054
 set row_height 0.27
-set sites 3580
-set rows 448
+set sites [layout_setting sites 3580]
+set rows [layout_setting rows 448]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set tap_distance 25.0
@@ -37,15 +37,16 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $c
 # banks
 # two rows of four, flush with the south and north core edges. Each pair puts its pin edges (west edge
 # of the macro, M4) across a shared channel, the left bank mirrored (MY) and the right one as drawn (R0).
-# pairs meet back to back, and the east band stays free for read alignment and the operand buffer.
+# pairs meet back to back unless a gap is set, and the east band stays free for read alignment and the operand buffer.
 set macro_width 8.36
 set macro_height 33.6
 # the channel keeps 16.2 um of rows inside the halos, because rows under 14 um beside a macro get no taps.
-set channel 18.36
-set east_band 24.3
+set channel [layout_setting channel 18.36]
+set east_band [layout_setting east_band 24.3]
+set pair_gap [layout_setting pair_gap 0.0]
 set halo 1.08
 set pair_width [expr {2 * $macro_width + $channel}]
-set bank_x0 [expr {$core_x1 - $east_band - 2 * $pair_width}]
+set bank_x0 [expr {$core_x1 - $east_band - 2 * $pair_width - $pair_gap}]
 set bank_x0 [expr {$core_x0 + round(($bank_x0 - $core_x0) / $site_width) * $site_width}]
 
 set macros {}
@@ -63,7 +64,7 @@ foreach inst $macros index {0 1 2 3 4 5 6 7} {
   set row [expr {$index / 4}]
   set pair [expr {($index % 4) / 2}]
   set side [expr {$index % 2}]
-  set pair_x [expr {$bank_x0 + $pair * $pair_width}]
+  set pair_x [expr {$bank_x0 + $pair * ($pair_width + $pair_gap)}]
   if {$side == 0} {
     set x $pair_x
     set orientation MY
@@ -178,7 +179,7 @@ pdngen
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-file mkdir build/floorplan
-write_db build/floorplan/floorplan.odb
-write_def build/floorplan/floorplan.def
+file mkdir $build/floorplan
+write_db $build/floorplan/floorplan.odb
+write_def $build/floorplan/floorplan.def
 report_design_area

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db build/cts/repaired.odb
+read_db $build/cts/repaired.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -10,8 +10,8 @@ set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-file mkdir build/route
-global_route -congestion_report_file build/route/congestion.rpt -verbose
+file mkdir $build/route
+global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 foreach corner $corners {
@@ -27,14 +27,14 @@ repair_timing -setup -setup_margin 10
 # hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
 # of them does the work of several plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8 -hold_missed_only
+repair_timing -hold -hold_margin [layout_setting route_hold_margin 8] -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_enable]
 global_connect
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 foreach corner $corners {
@@ -47,4 +47,4 @@ report_design_area
 # antennas
 check_antennas
 
-write_db build/route/global.odb
+write_db $build/route/global.odb

@@ -1,6 +1,22 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
+# build folder and settings of the layout being made, the base's unless given
+set build build
+if {[info exists ::env(LAYOUT_BUILD)] && $::env(LAYOUT_BUILD) ne ""} {
+  set build $::env(LAYOUT_BUILD)
+}
+set layout_settings {}
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+proc layout_setting {name default} {
+  if {[dict exists $::layout_settings $name]} {
+    return [dict get $::layout_settings $name]
+  }
+  return $default
+}
+
 foreach name {
   asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
   asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz

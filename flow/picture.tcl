@@ -2,7 +2,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def build/place/placed.def
+set layout build/place/placed.def
+set picture build/picture/placed.png
+if {[info exists ::env(PICTURE_DEF)]} {
+  set layout $::env(PICTURE_DEF)
+  set picture $::env(PICTURE_PNG)
+}
+read_def $layout
 
 # the supply straps are taken out of this read-only copy, so that the cells and macros show through.
 foreach net [[ord::get_db_block] getNets] {
@@ -13,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.1 build/picture/placed.png
+save_image -resolution 0.1 $picture

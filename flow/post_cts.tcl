@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db build/cts/clock_tree.odb
+read_db $build/cts/clock_tree.odb
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin 20
 # hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
 # of them does the work of several plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin [layout_setting tree_hold_margin 0] -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_enable]
 
@@ -67,4 +67,4 @@ report_tns -min -digits 1
 report_clock_skew -digits 1
 report_design_area
 
-write_db build/cts/repaired.odb
+write_db $build/cts/repaired.odb

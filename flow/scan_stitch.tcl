@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/place/global.odb
+read_db $build/place/global.odb
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -141,8 +141,8 @@ foreach flops $chains {
 }
 
 set scan_enable_net [[$block findBTerm scan_enable] getNet]
-file mkdir build/scan
-set report [open build/scan/chains.txt w]
+file mkdir $build/scan
+set report [open $build/scan/chains.txt w]
 puts $report "# chain clock length inverted"
 foreach flops $stitched chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -191,6 +191,6 @@ close $report
 foreach flops $stitched chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   puts "scan stitch: chain $chain has [llength $flops] flops"
 }
-write_db build/scan/stitched.odb
-write_def build/scan/stitched.def
-write_verilog build/scan/stitched.v
+write_db $build/scan/stitched.odb
+write_def $build/scan/stitched.def
+write_verilog $build/scan/stitched.v

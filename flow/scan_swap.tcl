@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/floorplan/floorplan.odb
+read_db $build/floorplan/floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,5 +41,5 @@ puts "scan swap: $swapped flops swapped, kept [join $kept {, }]"
 # supplies of the new cells
 global_connect
 
-file mkdir build/scan
-write_db build/scan/swapped.odb
+file mkdir $build/scan
+write_db $build/scan/swapped.odb

@@ -1,10 +1,10 @@
 source flow/libraries.tcl
-read_db build/place/placed.odb
+read_db $build/place/placed.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-set report_dir build/timing/[expr {[info exists ::env(CORE_PERIOD)] ? "func_$::env(CORE_PERIOD)" : "func"}]
+set report_dir $build/timing/[expr {[info exists ::env(CORE_PERIOD)] ? "func_$::env(CORE_PERIOD)" : "func"}]
 file mkdir $report_dir
 
 # path groups

@@ -6,7 +6,7 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 SIM_CELL_MODELS := build/sim_cells/asap7_lvt.v
 SIM_MACRO_MODELS := tb/bank_probe.sv sim/fakeregfile_128x64.sv
 SIM_RTL_MODELS := sim/asap7_cells.sv
-PLACED_NETLIST ?= build/place/placed.v
+PLACED_NETLIST ?= $(B)/place/placed.v
 SCAN_SHIFT_TB := tests/scan/scan_shift_tb.sv
 FOUR_STATE_TB := tests/four_state/four_state_tb.sv
 
@@ -17,22 +17,22 @@ $(SIM_CELL_MODELS): $(KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
 
 # scan shift through every chain
-scan-sim: build/place/placed.odb $(SIM_CELL_MODELS)
-	python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains build/scan/chains.txt --work build/scan_sim \
-	  --simulator '$(call four_state_sim,build/scan_sim/files.f,scan_shift_tb)' \
+scan-sim: $(B)/place/placed.odb $(SIM_CELL_MODELS)
+	python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(B)/scan/chains.txt --work $(B)/scan_sim \
+	  --simulator '$(call four_state_sim,$(B)/scan_sim/files.f,scan_shift_tb)' \
 	  $(PLACED_NETLIST) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SCAN_SHIFT_TB)
 
 # the same on a netlist copy whose 100th and 5000th scan inputs are exchanged, which must fail
-scan-sim-swapped: build/place/placed.odb $(SIM_CELL_MODELS)
-	mkdir -p build/scan_sim_swapped
+scan-sim-swapped: $(B)/place/placed.odb $(SIM_CELL_MODELS)
+	mkdir -p $(B)/scan_sim_swapped
 	perl -0777 -pe '@nets = /\.SI\(([^)]*)\)/g; $$index = 0;' \
 	  -e 's/\.SI\(([^)]*)\)/do { my $$net = $$index == 100 ? $$nets[5000] : $$index == 5000 ? $$nets[100] : $$1; $$index++; ".SI($$net)" }/ge' \
-	  $(PLACED_NETLIST) > build/scan_sim_swapped/swapped.v
-	python3 scripts/scan_shift_sim.py --netlist build/scan_sim_swapped/swapped.v --chains build/scan/chains.txt \
-	  --work build/scan_sim_swapped --simulator '$(call four_state_sim,build/scan_sim_swapped/files.f,scan_shift_tb)' \
-	  build/scan_sim_swapped/swapped.v $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SCAN_SHIFT_TB) \
-	  > build/scan_sim_swapped/check.log; status=$$?; cat build/scan_sim_swapped/check.log; \
-	  test $$status -ne 0 && tail -1 build/scan_sim_swapped/check.log | grep -q '^scan-sim FAIL: chains'
+	  $(PLACED_NETLIST) > $(B)/scan_sim_swapped/swapped.v
+	python3 scripts/scan_shift_sim.py --netlist $(B)/scan_sim_swapped/swapped.v --chains $(B)/scan/chains.txt \
+	  --work $(B)/scan_sim_swapped --simulator '$(call four_state_sim,$(B)/scan_sim_swapped/files.f,scan_shift_tb)' \
+	  $(B)/scan_sim_swapped/swapped.v $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SCAN_SHIFT_TB) \
+	  > $(B)/scan_sim_swapped/check.log; status=$$?; cat $(B)/scan_sim_swapped/check.log; \
+	  test $$status -ne 0 && tail -1 $(B)/scan_sim_swapped/check.log | grep -q '^scan-sim FAIL: chains'
 
 # four-state runs from an all-X start
 four-state: four-state-rtl four-state-netlist
@@ -42,9 +42,9 @@ four-state-rtl:
 	  --simulator '$(call four_state_sim,build/four_state/rtl/files.f,four_state_tb)' \
 	  $(SIM_MACRO_MODELS) $(SIM_RTL_MODELS) $(RTL) $(FOUR_STATE_TB)
 
-four-state-netlist: build/place/placed.odb $(SIM_CELL_MODELS)
-	python3 scripts/four_state_check.py --design netlist --work build/four_state/netlist \
-	  --simulator '$(call four_state_sim,build/four_state/netlist/files.f,four_state_tb)' \
+four-state-netlist: $(B)/place/placed.odb $(SIM_CELL_MODELS)
+	python3 scripts/four_state_check.py --design netlist --work $(B)/four_state/netlist \
+	  --simulator '$(call four_state_sim,$(B)/four_state/netlist/files.f,four_state_tb)' \
 	  $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) $(PLACED_NETLIST) $(FOUR_STATE_TB)
 
 # the RTL run with neither reset ever asserted, which must fail
@@ -59,11 +59,11 @@ four-state-unreset:
 
 # the same checks on the routed netlist, for the whole sign-off
 .PHONY: scan-sim-final four-state-final
-scan-sim-final: build/final/rebun_tlp.v
-	$(MAKE) --no-print-directory scan-sim PLACED_NETLIST=build/final/rebun_tlp.v
+scan-sim-final: $(FINAL).v
+	$(MAKE) --no-print-directory scan-sim PLACED_NETLIST=$(FINAL).v
 
-four-state-final: build/final/rebun_tlp.v
-	$(MAKE) --no-print-directory four-state-netlist PLACED_NETLIST=build/final/rebun_tlp.v
+four-state-final: $(FINAL).v
+	$(MAKE) --no-print-directory four-state-netlist PLACED_NETLIST=$(FINAL).v
 
 # the clock tree check and the scan shift run on the layout as it stands, with no stage remade
 # Make takes the built files as old, so a copy of the build with new file dates is checked and not rebuilt.
@@ -72,25 +72,25 @@ clock-check-built:
 	$(MAKE) --no-print-directory -o $(FINAL).odb -o $(FINAL).spef clock-check
 
 scan-sim-built:
-	$(MAKE) --no-print-directory -o build/place/placed.odb scan-sim PLACED_NETLIST=$(FINAL).v
+	$(MAKE) --no-print-directory -o $(B)/place/placed.odb scan-sim PLACED_NETLIST=$(FINAL).v
 
 # repair buffers by cause: each buffer's class, then the hold misses of the bare paths at each mode and corner
 .PHONY: hold-causes
-HOLD_CAUSES_LAYOUT ?= build/final/rebun_tlp.odb
-HOLD_CAUSES_SPEF ?= build/final/rebun_tlp.spef
+HOLD_CAUSES_LAYOUT ?= $(B)/final/rebun_tlp.odb
+HOLD_CAUSES_SPEF ?= $(B)/final/rebun_tlp.spef
 hold-causes:
-	mkdir -p build/hold_causes
+	mkdir -p $(B)/hold_causes
 	for mode in func shift; do for corner in fast slow; do \
 	  HOLD_CAUSES_MODE=$$mode HOLD_CAUSES_CORNER=$$corner HOLD_CAUSES_LAYOUT=$(HOLD_CAUSES_LAYOUT) HOLD_CAUSES_SPEF=$(HOLD_CAUSES_SPEF) \
-	    $(call run_layout,scripts/hold_causes.tcl,build/hold_causes/$${mode}_$$corner.log) || exit 1; \
+	    $(call run_layout,scripts/hold_causes.tcl,$(B)/hold_causes/$${mode}_$$corner.log) || exit 1; \
 	done; done
-	python3 scripts/hold_causes.py build/hold_causes | tee build/hold_causes/summary.txt
+	python3 scripts/hold_causes.py $(B)/hold_causes | tee $(B)/hold_causes/summary.txt
 
 # the worst setup endpoints at the slow corner, overall and by group of paths
 .PHONY: worst-endpoints
 WORST_SDC ?= constraints/func.sdc
 WORST_NAME ?= func
 worst-endpoints:
-	mkdir -p build/worst
-	WORST_SDC=$(WORST_SDC) $(call run_layout,scripts/worst_endpoints.tcl,build/worst/$(WORST_NAME).log)
-	sed -n '/^worst/,$$p' build/worst/$(WORST_NAME).log
+	mkdir -p $(B)/worst
+	WORST_SDC=$(WORST_SDC) $(call run_layout,scripts/worst_endpoints.tcl,$(B)/worst/$(WORST_NAME).log)
+	sed -n '/^worst/,$$p' $(B)/worst/$(WORST_NAME).log

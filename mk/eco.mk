@@ -1,3 +1,4 @@
+FROZEN_BASE := build/final/rebun_tlp
 ECO_FINAL = build/eco/final/rebun_tlp
 ECO_CONSTRAINTS := constraints/func_eco.sdc constraints/common.sdc
 ECO_LIBRARIES := flow/corners.tcl eco/slvt_libraries.tcl
@@ -15,9 +16,9 @@ STAMP_eco_picture := flow/picture_eco.tcl
 .PHONY: eco-round1 eco-final eco-gds eco-picture eco-check
 
 # a copy of the frozen base, so that no round writes next to it
-build/eco/start/rebun_tlp.odb build/eco/start/rebun_tlp.spef &: $(FINAL).odb $(FINAL).spef
+build/eco/start/rebun_tlp.odb build/eco/start/rebun_tlp.spef &: $(FROZEN_BASE).odb $(FROZEN_BASE).spef
 	mkdir -p build/eco/start
-	cp $(FINAL).odb $(FINAL).spef build/eco/start/
+	cp $(FROZEN_BASE).odb $(FROZEN_BASE).spef build/eco/start/
 
 # round 1: every setup endpoint within 20 ps of a miss at 1000 ps
 eco-round1: build/eco/round1/rebun_tlp.odb

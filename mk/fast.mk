@@ -32,7 +32,7 @@ define fast_round
 build/fast/$(1)/rebun_tlp.odb build/fast/$(1)/rebun_tlp.spef build/fast/$(1)/rebun_tlp.def &: $(2).odb $(2).spef build/stamps/fast_$(1).sha
 	mkdir -p build/fast/$(1)
 	ROUND_NAME=fast_$(1) ROUND_START=$(2) ROUND_DIR=build/fast/$(1) $$(call run_layout,eco/fast_$(1).tcl,build/fast/$(1)/$(1).log)
-	python3 scripts/eco_touch.py --base $(FINAL).def --revision build/fast/$(1)/rebun_tlp.def --max-share $(MAX_TOUCHED_PERCENT) \
+	python3 scripts/eco_touch.py --base $(FROZEN_BASE).def --revision build/fast/$(1)/rebun_tlp.def --max-share $(MAX_TOUCHED_PERCENT) \
 	  --macro-lef $(MACRO_LEF) > build/fast/$(1)/touch.txt || (cat build/fast/$(1)/touch.txt; false)
 	cat build/fast/$(1)/touch.txt
 endef
