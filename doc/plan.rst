@@ -360,3 +360,147 @@ Hold at the SRAM pins
 The SRAM has one typical view, whose hold check is a flat 50 ps at every pin. The constraints derate the macro's own delays by 10% in place of the cells' 5% to cover the missing corners, but a derate does not reach timing checks, so a hold check at FF or SS rests on the typical figure alone. The SRAM input pins therefore keep 5 ps of hold slack at FF and SS, which is 10% of the view's 50 ps check, the same share as the derate on the macro's delays. The rounds aim at 8 ps on their own timing, because sign-off's extraction has read these pins up to 2 ps lower. The 1.0 GHz revision and the base keep their released figures (1.6 to 3.3 ps at FF on some write pins), and the integration notes say so.
 
 The rounds also mend every other endpoint under 5 ps of hold, because a parent's flat timing can read hold inside a block a few picoseconds worse than the block alone.
+
+Compact derivative
+------------------
+
+The compact derivative implements the base's synthesized netlist in a smaller outline, because the chip carries four copies of the block and every square micron counts four times. It runs ``clk_core`` at 1041.6 ps, keeps the base's constraints for both modes, and carries spare cells for later metal-only changes. Its own outline target, a die of at most 20,000 um\ :sup:`2` at about 60% starting utilization, takes the place of the specification's 48% for the derivative alone. The same cells cannot meet both, since at 48% they need a core of 23,347 um\ :sup:`2`. The floorplan check holds the derivative to its own target, the sign-off limits stay as they are, and the base keeps its 48% and its outline goal. Every other target of the specification holds for the derivative as for the base. The base and its two timing-ECO revisions are not changed by it, so the layout scripts take the derivative's figures from its settings file (``flow/compact.tcl``) and fall back on the base's. The derivative is built under ``build/compact`` by ``make compact-final compact-gds`` and has its own sign-off configuration, ``signoff/rebun_tlp_compact.toml``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The areas are those of the first synthesis (section Floorplan): 8,841.7 um\ :sup:`2` of standard cells at scan size, 2,247.2 um\ :sup:`2` of macros and about 117.6 um\ :sup:`2` of taps, 11,206.5 um\ :sup:`2` in all. With the base's margin of 2.16 um on each side, a die of 20,000 um\ :sup:`2` leaves about 18,760 um\ :sup:`2` of core, so the starting utilization is about 60%.
+
+The height is set by the west edge. It carries 518 pins on M4 (``clk_core``, ``rst_core_n`` and the 516 stream pins), and the stream pins run from 4 um above the core's south edge to 1 um below its north edge. Placed on every fourth M4 track (0.192 um) or wider, which leaves the parent three free tracks between neighbouring pins, as in the base, they need a core at least 5 + 515 x 0.192 = 104 um high. A pitch of three tracks (0.144 um) would allow a core of 79 um but leave the parent two free tracks between pins, and a second pin layer would make the parent's spine reach the stream port on two layers. The derivative keeps one layer and a pitch of four tracks or more.
+
+The row count must also be a multiple of eight. The north banks sit flush with the core's north edge, and their M4 pins land on the M4 tracks (0.048 um pitch) only if the core height is a multiple of 2.16 um, as the base's 448 rows are. A trial outline of 412 rows (1.5:1) failed detailed routing at once because the 840 pins of the north banks lay between tracks. A core of 400 rows (108.0 um) gives a die 112.32 um high, so the die may be 178.06 um wide, and 3,217 sites (173.718 um) give a die of 178.038 um by 112.32 um, or 19,997.2 um\ :sup:`2`. The core is 1.61:1, close to the base's 1.6:1, and the starting utilization is 59.7%. The stream pins then step by 0.200 um on average (0.192 or 0.24 um on the tracks), the 260 operand pins on the east edge by about 0.41 um, and the 111 pins on the south edge (``clk_reg`` and ``rst_reg_n``, 84 register port pins and 25 scan pins) keep the base's positions and 0.384 um pitch and end 47.6 um from the southwest corner, inside the west third of that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Compact derivative
+   * - core (sites x rows)
+     - 3,580 x 448, 193.32 x 120.96 um
+     - 3,217 x 400, 173.718 x 108.0 um
+   * - die
+     - 197.64 x 125.28 um, 24,760 um\ :sup:`2`
+     - 178.038 x 112.32 um, 19,997.2 um\ :sup:`2`
+   * - starting utilization (first synthesis)
+     - 48.0%
+     - 59.7%
+   * - west pin pitch (M4)
+     - 0.192 or 0.24 um
+     - 0.192 or 0.24 um
+   * - street between the bank rows
+     - 53.76 um
+     - 40.8 um
+
+Bank arrangement
+~~~~~~~~~~~~~~~~
+
+The base's global route was fullest (95%) next to the pin edges of the banks, where the write crossbar fans every word toward all eight banks and each bank's write and read wiring turns into its channel (record r003). Three things change with a shorter outline. The street between the bank rows loses a quarter of its height, and with it a quarter of its horizontal tracks on M2, M4 and M6. Over a bank only M6 runs horizontally, because the bank obstructs M1 to M4, so any east-west wire that does not fit in the street must cross the banks on M6. The read data (512 bits from the eight banks) and the channel logic that talks to the other pair both travel east, toward read alignment and the operand buffer in the east band. The candidates were judged at placement and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Expected congestion
+     - Judged by
+   * - the base's (two rows of four at the north and south edges, back-to-back pairs, 18.36 um channels, 24.3 um east band)
+     - the street's horizontal tracks fall by a quarter, so east-west wires spill onto M6 over the banks, first over the back-to-back banks of the west pair
+     - overflow and the fullest gcells at global route, placed and routed setup at SS
+   * - wider channels (21.6 um)
+     - more room at the pin edges and for the channel logic, but the banks move 6.5 um west and the lanes lose that width
+     - the same
+   * - a taller outline (1.5:1, 412 rows)
+     - 8% more street height, but 5 um less width for the lanes
+     - the same
+   * - one row of eight along the north edge
+     - the widest street, but the row spans 140 um and covers the north end of the lanes and their stream pins
+     - rejected before placement
+   * - banks turned by 90 degrees
+     - pins would face the street, but M4 pins on a horizontal edge are reached only from M5 over the bank
+     - rejected before placement
+
+Two causes showed in the trials (record r010). Detailed routing failed along the pin edges of some banks in every early trial, with hundreds of M4 and V4 violations, and the cause was the bank's x position, not the channel. The router reaches the M4 pins along an edge only when the edge lies a little past the last M5 track outside it. The base's edges lie 6 to 18 nm past it, by chance. In the trials, edges 36 to 44 nm past it left hundreds of violations each, and with every edge at 10 nm the violations fell to between none and 26, depending on the arrangement. The derivative holds every pin edge 10 nm past that track, which trims the channel to a multiple of the M5 pitch plus 20 nm and moves the west pair east by less than one pitch. Back-to-back banks that no longer abut are kept one more pitch apart, here 60 nm, because a narrower sliver breaks the end-of-line spacing of their obstructions.
+
+Global routing then ranked the arrangements. The base's channels gave the most gcells over capacity, all along the pin edges of the two middle banks of each row, which stand back to back, where east-west wiring climbs to M6 to cross the banks. Wider channels moved the fullest place to the east band and left the fewest gcells over. The taller outline could not route, its north pins being off the tracks as above. The derivative therefore keeps two rows of four, flush with the north and south core edges and paired back to back as in the base, with the following figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - channel between the pin edges of a pair
+     - 21.62 um (19.46 um of rows inside the halos)
+   * - pairs (west edge of the mirrored bank)
+     - 74.970 um and 113.370 um
+   * - east band for read alignment and the operand buffer
+     - 24.17 um (set at 24.3 um, less the pairs' shift)
+   * - soft blockage at each channel mouth
+     - 4.32 um on either side of the bank row's inner edge
+   * - global placement density
+     - 0.70
+
+The narrower outline and the wider channels leave the lanes, the permutation and the front 71.7 um of width instead of the base's 97.8 um, so they fill that region more densely and part of them spills into the street. The worst paths left are the lanes' quantizer products, whose launch and capture registers sit behind different clock gates. In the timer their launch clock arrives 47 to 77 ps after their capture clock, OCV derates included (the clock check's skew at SS, without derates, is 45.6 ps against a limit of 80 ps). The repair after the tree and on global routes therefore aims 60 ps and 50 ps past the setup uncertainty, where the base aims 20 ps and 10 ps.
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the base's grid: rails on M1 and M2, straps on M5 at 5.4 um, M6 at 10.8 um and M7 at 10.8 um, and the macro grid over the banks. The same power (about 56 mW in the workload) then falls on a fifth less area, so the current per strap and per rail segment rises by about a quarter. The base dropped 1.60% on its worst rail (record r009) with feed points every 24 um along each M7 strap, so the derivative should drop about 2.0%, within the limit of 3%. The parent feeds its 16 VDD and 16 VSS M7 straps at the same 24 um pitch. ``scripts/power_sources.py`` writes the feed points from the derivative's DEF into its sign-off configuration, where they are the sources of the drop analysis.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree script is the base's: a trunk from the southwest corner to the load centre of ``clk_core``, one tap at the load centre of each quadrant, trees below the taps and the clock gates, and ``clk_reg`` from its port. The farthest sink is at most 173.7 + 108.0 = 282 um of wire from the corner, against 314 um in the base, so insertion should stay at or below the base's 290.9 ps at SS (limit 350 ps), with the same skew bound.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells for later metal-only changes, in 54 clusters at the centres of a 9 by 6 grid over the core (a pitch of 19.30 um by 18.00 um). A row of banks with its channels holds only the banks' own pin registers, and its channels carry every bank pin, so a cluster whose grid point falls there moves to the nearer edge of the street, one row above or below any cluster already there. Each cluster holds the cells that a functional or timing change most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Instance name
+   * - INVx2
+     - 2
+     - ``spare_rR_cC_inv_a``, ``spare_rR_cC_inv_b``
+   * - BUFx2
+     - 1
+     - ``spare_rR_cC_buf``
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - ``spare_rR_cC_nand2``, ``spare_rR_cC_nor2``
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - ``spare_rR_cC_aoi21``, ``spare_rR_cC_oai21``
+   * - AO22x1 (a multiplexer with one of the inverters)
+     - 1
+     - ``spare_rR_cC_ao22``
+   * - XOR2x1
+     - 1
+     - ``spare_rR_cC_xor2``
+   * - INVx4, BUFx4 (for timing changes)
+     - 1 each
+     - ``spare_rR_cC_inv_x4``, ``spare_rR_cC_buf_x4``
+   * - SDFHx1 scan flop
+     - 1
+     - ``spare_rR_cC_flop``
+   * - ICGx1 clock gate
+     - 1
+     - ``spare_rR_cC_clock_gate``
+   * - TIELOx1
+     - 2
+     - ``spare_rR_cC_tie_a``, ``spare_rR_cC_tie_b``
+
+This gives 702 spare gates, flops and clock gates, about 1.1% of the block's cells, and 108 tie cells. R is the grid row from the south and C the column from the west. Every input of a cluster is tied low, the gates' inputs through ``tie_a`` and the flop's and clock gate's inputs (clocks, scan input and scan enable included) through ``tie_b``, so no tie cell drives more than 21 pins. Every output is left open. A metal-only change that needs a clocked spare flop takes the cluster's clock gate and connects its clock input to a nearby leaf of the clock tree. The spares are created after scan stitching, so no chain takes them. Every spare, tie cell and tie net is set dont_touch, so that repair leaves them alone, and since no spare sits on a clock net the tree builder never meets them. A metal-only change may use M1 to M7, as the block does. ``scripts/check_spares.py`` holds the layout to this scheme: the count against 0.8% to 1.5% of the cells, every cluster's mix, every point of the core outside the bank rows within 25 um of a cluster, every input on its cluster's tie cell, every output open and no spare in a chain.
+
+Hold margins
+~~~~~~~~~~~~
+
+The derivative holds the margins set for the 1.05 GHz revision from its first hold repair: 5 ps of hold slack at every SRAM input pin at FF and SS, and 5 ps at every endpoint at FF, the scan inputs included. The base's repair aimed 8 ps past the hold uncertainty on global routes, and its sign-off read ``scan_in[7]`` 6.9 ps lower (+1.1 ps at FF). The derivative's repair on global routes therefore aims 14 ps past it. Any endpoint still under 5 ps after routing is mended at its cause by a scripted step on the routed database.
