@@ -135,6 +135,62 @@ The 1.05 GHz revision's own checks passed: 297 of 59,956 cells touched (0.50%, l
 
 Sign-off's own timing read the 1.05 GHz revision 2.0 ps better than the rounds did (+22.1 ps against +20.1 ps), and its SRAM pins 1.4 ps worse (+6.7 ps against +8.1 ps), so the 3 ps that round 2 aimed past the margin were needed. The stall loop stands at +41.2 ps in sign-off.
 
+Stall loop figures
+~~~~~~~~~~~~~~~~~~
+
+The stall loop's +20.5 ps of record r008 and of the round-1 note and the +41.2 ps above are one endpoint on one path, timed two ways. The endpoint is the stage X row-busy register ``u_tile_store.u_bank_address.x_row_busy$_DFF_P_/D``, launched by ``u_tile_store.u_bank_address.position[0]$_DFF_P_``, on ``clk_core`` in the functional mode at SS. The path runs from the position register through the word-address carry chain (five FAx1) and the row decode (an OR3x1 with 13 loads), then through the reader-flag select (OA332x1, OA331x1, AO21x1, AO331x1) to the OR4x1 that merges the four words' busy bits. ``scripts/endpoint_budget.tcl`` gives +20.5 ps on the 1.0 GHz final layout and on the 1.05 GHz round-1 and final layouts, since no round touched these cells. Sign-off's endpoint list for the functional mode at SS gives the same endpoint and startpoint at +41.193 ps.
+
+Both timings propagate the clock, apply the 5% derates, take 31.25 ps of setup uncertainty and credit reconvergence pessimism, and on the same parasitics their clock latencies agree within 0.1 ps. The 20.7 ps between them has two parts, found by timing the endpoint both ways on both sets of parasitics:
+
+* 13.2 ps from gates with two inputs on one net. The router's timer takes such inputs as switching together and adds delay for it, 8.9 ps on the OA332x1 ``_084220_`` (A2 and A3 on ``_042395_``) and 3.6 ps on the AO331x1 ``_084770_`` (A1 and B1 on ``_042976_``), 13.1 ps with the late derate. Sign-off's timer takes the worst single-input arc.
+* 7.5 ps from extraction. Sign-off extracts the layout again, and over all nets its parasitics carry 9% less wire capacitance and 2% more resistance than the flow's. The data nets of this path carry 10 to 30% less capacitance, so data arrives 9.2 ps sooner, while the clock trunk carries about 10% more, so launch comes 5.7 ps later and capture 3.6 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Parasitics
+     - Inputs on one net
+     - Launch latency (ps)
+     - Capture latency (ps)
+     - Arrival (ps)
+     - Required (ps)
+     - Slack (ps)
+   * - router
+     - flow's
+     - together
+     - 295.65
+     - 251.80
+     - 1155.84
+     - 1176.35
+     - +20.51
+   * - router
+     - sign-off's
+     - together
+     - 301.31
+     - 255.37
+     - 1152.35
+     - 1180.32
+     - +27.97
+   * - router
+     - flow's
+     - one at a time
+     - 295.65
+     - 251.80
+     - 1142.53
+     - 1176.35
+     - +33.82
+   * - OpenSTA with sign-off's inputs
+     - sign-off's
+     - worst single arc
+     - 301.29
+     - 255.32
+     - 1139.05
+     - 1180.25
+     - +41.19
+
+The rounds' worst endpoint (+20.1 ps) and sign-off's (+22.1 ps) differ by extraction alone, because the quantizer paths that set them have no gate with two inputs on one net. The same effect moves the ``word_busy`` registers of the same loop by 13 to 17 ps and the SRAM read-address gates by 10.9 ps. The ``signoff`` command itself was not rerun for this comparison. Its timing step was repeated in OpenROAD from the run's own database, parasitics, libraries and constraints, which gave +41.19 ps at the endpoint and +22.1 ps worst, as the run did.
+
 Release bars
 ------------
 
