@@ -108,10 +108,14 @@ assign_ndr -ndr clock_trunk -net clk_core_trunk
 assign_ndr -ndr clock_trunk -net clk_core_spine
 
 # gated nets
+# a spare clock gate drives no net and is passed over
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net ne "NULL"} {
+      lappend gated_nets [$gated_net getName]
+    }
   }
 }
 

@@ -59,12 +59,43 @@ set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 if {[llength $macros] != 8} {
   error "floorplan: expected eight banks, found [llength $macros]"
 }
+set pair_xs [list $bank_x0 [expr {$bank_x0 + ($pair_width + $pair_gap)}]]
+
+# pin edges on the track grid
+# whether the router reaches the M4 pins depends on how far the pin edge lies past the last M5 track outside it,
+# so a derivative may hold every pin edge to one such offset. The channel is trimmed to make both edges of a pair
+# fit, and each pair moves east by less than one M5 pitch. Back-to-back pairs that no longer abut are kept a
+# pitch further apart, because a sliver between two banks breaks the end-of-line spacing of their obstructions.
+set pin_offset [layout_setting pin_edge_offset {}]
+if {$pin_offset ne ""} {
+  set pitch 48
+  set track 12
+  set offset [expr {round($pin_offset * 1000)}]
+  set width [expr {round($macro_width * 1000)}]
+  set channel_nm [expr {round($channel * 1000)}]
+  incr channel_nm [expr {((2 * $offset - $channel_nm) % $pitch + $pitch) % $pitch}]
+  set channel [expr {$channel_nm / 1000.0}]
+  set pair_width [expr {2 * $macro_width + $channel}]
+  set pair_xs {}
+  set next_x [expr {round($bank_x0 * 1000)}]
+  foreach pair {0 1} {
+    set edge [expr {$next_x + $width - $track}]
+    set shift [expr {(($pitch - $offset - $edge) % $pitch + $pitch) % $pitch}]
+    if {$pair > 0 && $shift > 0} {
+      incr shift $pitch
+    }
+    lappend pair_xs [expr {($next_x + $shift) / 1000.0}]
+    set next_x [expr {$next_x + $shift + 2 * $width + $channel_nm + round($pair_gap * 1000)}]
+  }
+  puts [format "floorplan: channels of %.3f um, pairs at %.3f and %.3f um" $channel {*}$pair_xs]
+}
+
 set channels {}
 foreach inst $macros index {0 1 2 3 4 5 6 7} {
   set row [expr {$index / 4}]
   set pair [expr {($index % 4) / 2}]
   set side [expr {$index % 2}]
-  set pair_x [expr {$bank_x0 + $pair * ($pair_width + $pair_gap)}]
+  set pair_x [lindex $pair_xs $pair]
   if {$side == 0} {
     set x $pair_x
     set orientation MY
@@ -73,6 +104,7 @@ foreach inst $macros index {0 1 2 3 4 5 6 7} {
     set orientation R0
   }
   set y [expr {$row == 0 ? $core_y0 : $core_y1 - $macro_height}]
+
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   if {$side == 0} {

@@ -23,10 +23,17 @@ report_tns -min -digits 1
 # repair on global routes
 unset_case_analysis [get_ports scan_enable]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [layout_setting route_setup_margin 10]
 # hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
 # of them does the work of several plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# the SRAM's typical-only view checks hold at no corner, so a derivative may give the SRAM clock pins a larger
+# hold uncertainty than the SDC's, which takes the place of the SDC's figure at those pins only
+set sram_hold [layout_setting sram_hold_uncertainty {}]
+if {$sram_hold ne ""} {
+  set_clock_uncertainty -hold $sram_hold [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "is_clock"]
+}
 repair_timing -hold -hold_margin [layout_setting route_hold_margin 8] -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_enable]

@@ -46,7 +46,7 @@ set_dont_touch $port_buffers
 # the scan enable is left free, so that the shift paths from QN to SI get hold repair too
 unset_case_analysis [get_ports scan_enable]
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin [layout_setting tree_setup_margin 20]
 # hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
 # of them does the work of several plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
