@@ -15,6 +15,7 @@ BANK = "fakeregfile_128x64"
 BANK_COUNT = 8
 HALO = 1.08
 MIN_CHANNEL = 14.0 + 2 * HALO
+M5_PITCH = 0.048
 CORE_CHAINS = 11
 TOP_LAYER = 7
 CLOCK_CORNER_SHARE = 0.1
@@ -86,7 +87,8 @@ def read_def(path):
     for block in re.split(r"\n\s*- ", nets)[1:]:
         head = block.split("\n", 1)[0]
         name = head.split()[0]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", block.split(";")[0])
+        connections = re.split(r"\s\+\s", block.split(";")[0])[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
 
 
@@ -105,7 +107,7 @@ class Report:
             self.failures.append(message)
 
 
-def check_outline(design, sizes, report):
+def check_outline(design, sizes, report, target):
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
@@ -121,9 +123,13 @@ def check_outline(design, sizes, report):
         size_x, size_y = sizes[master]
         area += size_x * size_y
     utilization = area / (width * height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1%} of a {width:.2f} x {height:.2f} um core (target {UTILIZATION:.0%})")
+    report.check(abs(utilization - target.utilization) <= UTILIZATION_TOLERANCE,
+                 f"utilization {utilization:.1%} of a {width:.2f} x {height:.2f} um core (target {target.utilization:.0%})")
     report.check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, f"aspect {width / height:.3f} (target {ASPECT})")
+    if target.max_die_area:
+        die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+        report.check(die_area <= target.max_die_area,
+                     f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, {die_area:,.1f} um2 (at most {target.max_die_area:,.0f})")
     return core
 
 
@@ -147,7 +153,7 @@ def check_banks(design, sizes, core, report):
             channels.append((left[1] + width, right[1], row_name, y))
         for right, left in zip(row[1::2], row[2::2]):
             gap = left[1] - (right[1] + width)
-            report.check(abs(gap) < 0.001 or gap >= MIN_CHANNEL, f"back-to-back gap of {gap:.2f} um between {right[0]} and {left[0]}")
+            report.check(0 <= gap < 2 * M5_PITCH or gap >= MIN_CHANNEL, f"back-to-back gap of {gap:.2f} um between {right[0]} and {left[0]}")
     for name, x, y, orientation in banks:
         crowded = [row for row in design["rows"]
                    if row[0] < x + width + HALO - 0.001 and row[2] > x - HALO + 0.001
@@ -239,7 +245,7 @@ def read_chains(path):
     return chains
 
 
-def check_chains(design, chains, report):
+def check_chains(design, chains, report, spare_prefix):
     report.check(len(chains) == CORE_CHAINS + 1, f"{len(chains)} scan chains")
     core = [chain for chain in chains if chain["clock"] == "clk_core"]
     register = [chain for chain in chains if chain["clock"] == "clk_reg"]
@@ -252,7 +258,8 @@ def check_chains(design, chains, report):
     for net, connections in design["nets"].items():
         for owner, pin in connections:
             pin_net[(owner, pin)] = net
-    scan_flops = {name for name, (master, *_) in design["components"].items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, *_) in design["components"].items()
+                  if master.startswith("SDFH") and not name.startswith(spare_prefix)}
     listed = [flop for chain in chains for flop in chain["flops"]]
     report.check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
                  f"{len(set(listed))} chained flops against {len(scan_flops)} scan flops in the layout")
@@ -330,6 +337,9 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--max-die-area", type=float, default=0.0)
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which no chain takes")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -338,12 +348,12 @@ def main():
     design = read_def(arguments.def_file)
     report = Report()
 
-    core = check_outline(design, sizes, report)
+    core = check_outline(design, sizes, report, arguments)
     channels = check_banks(design, sizes, core, report)
     check_keepouts(design, channels, sizes, report)
     check_pins(design, report)
     check_layers(design, arguments.flow, report)
-    check_chains(design, read_chains(arguments.chains), report)
+    check_chains(design, read_chains(arguments.chains), report, arguments.spare_prefix)
 
     if report.failures:
         print(f"floorplan check: {len(report.failures)} failed")

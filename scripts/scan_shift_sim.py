@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command line that compiles and runs WORK/files.f with top scan_shift_tb")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which no chain takes")
     parser.add_argument("--core-period", type=float, default=10.0, help="ns")
     parser.add_argument("--reg-period", type=float, default=10.0, help="ns")
     parser.add_argument("sources", nargs="+", help="netlist, cell and macro models and the testbench, in compile order")
@@ -98,11 +99,12 @@ def main():
     except (OSError, ValueError) as error:
         fail(str(error))
 
-    # every scan flop of the netlist must sit on a chain
+    # every scan flop of the netlist but the spares must sit on a chain
     netlist_flops = 0
     with open(args.netlist) as netlist:
         for line in netlist:
-            if re.match(r"\s*SDFH\w*_ASAP7_75t_\w+\s", line):
+            match = re.match(r"\s*SDFH\w*_ASAP7_75t_\w+\s+(\S+)", line)
+            if match and not match.group(1).startswith(args.spare_prefix):
                 netlist_flops += 1
     chain_flops = sum(chain["length"] for chain in chains.values())
     if netlist_flops != chain_flops:

@@ -96,6 +96,17 @@ def macro_power(arguments):
     print(f"plant: macro_mw.{arguments.macro} set to {arguments.milliwatts:g}")
 
 
+def untie_spare(arguments):
+    text = Path(arguments.def_file).read_text()
+    nets = section(text, "NETS", arguments.def_file)
+    connection = re.search(rf" \( {re.escape(arguments.instance)} {re.escape(arguments.pin)} \)", nets.group(1))
+    if not connection:
+        sys.exit(f"plant: {arguments.instance} {arguments.pin} is on no net of {arguments.def_file}")
+    start = nets.start(1)
+    rewrite(arguments.def_file, text[:start + connection.start()] + text[start + connection.end():])
+    print(f"plant: {arguments.instance} {arguments.pin} taken off its net")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(required=True)
@@ -127,6 +138,12 @@ def main():
     command.add_argument("--macro", default="fakeregfile_128x64")
     command.add_argument("--milliwatts", type=float, default=0.0)
     command.set_defaults(plant=macro_power)
+
+    command = commands.add_parser("untie-spare", help="take one input of a spare cell off its tie net in a DEF")
+    command.add_argument("def_file")
+    command.add_argument("--instance", default="spare_r0_c0_nand2")
+    command.add_argument("--pin", default="A")
+    command.set_defaults(plant=untie_spare)
 
     arguments = parser.parse_args()
     arguments.plant(arguments)
