@@ -11,6 +11,7 @@ include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/eco.mk
 include mk/fast.mk
+include mk/compact.mk
 include mk/formal.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -37,8 +38,7 @@ STAMP_detail_place := flow/detail_place.tcl flow/spare_cells.tcl $(LIBRARIES) $(
 define stamp_rule
 $(1)/stamps/%.sha: FORCE
 	@mkdir -p $(1)/stamps
-	@sha256sum $$(STAMP_$$*) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $$(STAMP_$$*) > $$$$new; if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 $(foreach folder,$(sort build $(B)),$(eval $(call stamp_rule,$(folder))))
 
@@ -135,22 +135,26 @@ signoff-function:
 
 # small pictures for the documents, scaled from the layout pictures
 .PHONY: doc-images
-doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png build/picture/fast_final.png
+doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png build/picture/fast_final.png \
+  build/compact/picture/placed.png build/compact/picture/final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
 	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png
 	convert build/picture/eco_final.png -resize 700x -colors 64 PNG8:doc/images/eco_final.png
 	convert build/picture/fast_final.png -resize 700x -colors 64 PNG8:doc/images/fast_final.png
+	convert build/compact/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/compact_placed.png
+	convert build/compact/picture/final.png -resize 700x -colors 64 PNG8:doc/images/compact_final.png
 
-# sign-off of the three revisions
-# the base, the 1.0 GHz and the 1.05 GHz revisions are built to GDS, then each gets the whole sign-off and the own
-# checks, the hand-off views of all three are timed in a parent against flat timing in both modes, and the mutant
-# survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release to the three runs.
-.PHONY: signoff signoff-run signoff-run-eco signoff-run-fast
+# sign-off of the three revisions and the compact derivative
+# the base, the 1.0 GHz and the 1.05 GHz revisions and the derivative are built to GDS, then each gets the whole
+# sign-off and the own checks, the hand-off views of all four are timed in a parent against flat timing in both modes,
+# and the mutant survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release to the four runs.
+.PHONY: signoff signoff-run signoff-run-eco signoff-run-fast signoff-run-compact
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds
+signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds compact-gds
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
-	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks parent-check formal-survivors
+	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks signoff-run-compact compact-own-checks \
+	  parent-check formal-survivors
 
 signoff-run:
 	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
@@ -160,3 +164,6 @@ signoff-run-eco:
 
 signoff-run-fast:
 	signoff run signoff/rebun_tlp_fast.toml $(SIGNOFF_FLAGS) --out build/signoff_fast
+
+signoff-run-compact:
+	signoff run signoff/rebun_tlp_compact.toml $(SIGNOFF_FLAGS) --out build/signoff_compact
