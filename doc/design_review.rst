@@ -1,7 +1,7 @@
 Rebun-TLP design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. Rows R01 to R13 are their findings, R14 to R18 are cases filed against the specification, and R19 onwards were found while the reference model was written against the interface specification. Every fix below is in the Rebun-TLP implementation plan or the Rebun-TLP interface specification.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. Rows R01 to R13 are their findings, R14 to R18 are cases filed against the specification, and R19 onwards were found while the reference model was written against the interface specification. Rows R36 to R47 come from the same kind of review of the plan's section Compact derivative, made by a reader who had not worked on the derivative. Every fix below is in the Rebun-TLP implementation plan or the Rebun-TLP interface specification.
 
 Bench runs are named as in the testbench, model checks as printed by ``model/check_model.py``.
 
@@ -189,3 +189,63 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - medium
      - The 1.05 GHz revision swaps 282 cells on the shared paths to their SLVT twins, weighted by the slack that their endpoints miss, and keeps the stall loop at +20.5 ps.
      - endpoint budget before and after (record r008), sign-off slack of the 1.05 GHz revision (record r009)
+   * - R36
+     - The derivative starts at 59.7% utilization, while the specification asks for 48%. At 48% the same cells need a core of 23,347 um\ :sup:`2`, more than the derivative's whole die, yet the plan said that the derivative keeps every target.
+     - high
+     - The derivative's own outline target (a die of at most 20,000 um\ :sup:`2` at about 60%) takes the place of the 48% for the derivative alone, and the plan says so. The floorplan check holds it, the sign-off limits are unchanged, and the base keeps its 48% and its outline goal.
+     - ``make compact-floorplan-check``: 61.2% placed, die 19,997.2 um\ :sup:`2`
+   * - R37
+     - The outline takes 4,082 of the 4,623 um\ :sup:`2` of core it removes from the west region, which holds 65% of the base's cell area. Projected from the base's placement, that region would be 82.5% full, above the placement density of 0.70.
+     - medium
+     - No change to the arrangement. The placer spilled about 1,000 um\ :sup:`2` into the street: the derivative's west region is 61.9% full at placement, against 49.0% in the base, and the layout routed clean and closed setup with more margin than the base.
+     - placed DEF of the derivative, sign-off slack and routing (records r010, r011)
+   * - R38
+     - The street loses a quarter of its horizontal tracks and the bank rows carry only M6, but the wider channels add no horizontal track, so the plan's reasoning did not show why they should help.
+     - medium
+     - The plan now says what the trials showed. The street never held the fullest place. Gcells over capacity lay along the pin edges of the back-to-back banks, and the failed detailed routes came from the banks' x positions against the M5 tracks.
+     - global-route figures of every trial (record r010)
+   * - R39
+     - The plan cited a record that did not exist, and its taller outline (412 rows) failed only because its north pins lay off the M4 tracks, so the comparison was not fair.
+     - medium
+     - Record r010 gives every trial. A 408-row outline (3,155 sites, 1.55:1), on the tracks, routed clean with +59.5 ps of setup on global routes but ended two gcells over capacity, and the 400-row outline stays closer to 1.6:1.
+     - record r010
+   * - R40
+     - The plan gave 40 to 75 ps of skew on the lanes' paths, while the clock check bounds skew at 80 ps and read 36.4 ps in the base.
+     - medium
+     - The plan now gives the two figures apart: the timer's launch-to-capture difference with OCV derates (47 to 77 ps) and the clock check's skew without derates (40.0 ps at SS in the derivative).
+     - ``make compact-clock-check``
+   * - R41
+     - The drop estimate scaled the base's 1.60% by area, but the base's worst point is an SRAM pin whose power does not scale, and the feed rows lie differently on the shorter die.
+     - medium
+     - The estimate is replaced by sign-off's drop analysis of the derivative with its own feed points.
+     - sign-off ir of the derivative (record r011)
+   * - R42
+     - 16 of the 54 spare clusters fell in the bank channels, where every bank pin is routed, and the grid was held only by the spread check.
+     - medium
+     - Clusters now keep out of the bank rows and their channels and move to the nearer edge of the street. The spares are still placed with the other cells after stitching, and the spread check holds every point of the core outside the bank rows within 25 um of a cluster.
+     - ``make compact-spare-check``
+   * - R43
+     - The spare flop was left free of dont_touch for a reason that does not apply to a flop with a tied clock, it can be clocked only by tapping a leaf, and sign-off had not been run with 54 unclocked flops in the layout.
+     - medium
+     - Every spare is dont_touch, and each cluster also holds an ICGx1 clock gate, an INVx4 and a BUFx4. Sign-off's equivalence, timing, electrical and gate-level simulation checks pass with the spares in the layout.
+     - sign-off of the derivative (record r011)
+   * - R44
+     - One tie cell drove 23 inputs, one over the placement's fanout bound, and left no room for more spares.
+     - low
+     - Two tie cells per cluster, 21 gate inputs on one and 7 flop and clock-gate inputs on the other.
+     - ``make compact-spare-check``
+   * - R45
+     - The 14 ps hold margin rested on one endpoint of another layout, sign-off reads the SRAM pins lower than the flow, and the post-route step named no aim.
+     - medium
+     - The first sign-off of the derivative read one SRAM data pin at +4.1 ps at FF. The repair on global routes now gives the SRAM clock pins a hold uncertainty of 13 ps, and sign-off reads every endpoint at +11.9 ps or more at FF. A post-route step, which was not needed, would aim at 8 ps.
+     - sign-off slack of the derivative (records r010, r011)
+   * - R46
+     - The south edge carries 111 pins, not 109, and a pitch of three M4 tracks leaves two free tracks between pins, not one.
+     - low
+     - Corrected in the plan.
+     - 
+   * - R47
+     - The east band, pair shift, insertion and bank figures did not follow from the script's arithmetic or the latest record.
+     - low
+     - Corrected in the plan (east band 24.17 um, a 60 nm gap between back-to-back banks, insertion 290.9 ps in the base).
+     - 

@@ -1,12 +1,12 @@
 Rebun-TLP integration notes
 ===========================
 
-Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in three revisions of one layout. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. All three passed the whole sign-off (records r007 and r009).
+Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in three revisions of one layout and a compact derivative. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. The compact derivative implements the base's netlist at the base's clock in a die a fifth smaller, with spare cells, and has its own pins, abstract and views (section Compact derivative). All four passed the whole sign-off (records r007, r009 and r011).
 
 Deliverables
 ------------
 
-``make handoff-base``, ``make handoff-eco`` and ``make handoff-fast`` collect the views of the base, the 1.0 GHz and the 1.05 GHz revision in ``build/handoff/base``, ``eco`` and ``fast``, and ``make handoff`` makes all three. Each folder also holds ``SHA256SUMS`` of its files.
+``make handoff-base``, ``make handoff-eco``, ``make handoff-fast`` and ``make handoff-compact`` collect the views of the base, the 1.0 GHz and the 1.05 GHz revision and the compact derivative in ``build/handoff/base``, ``eco``, ``fast`` and ``compact``, and ``make handoff`` makes all four. Each folder also holds ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +463,115 @@ The 1.0 GHz and 1.05 GHz revisions are timing ECOs of the frozen base layout. Th
 The SRAM has a typical view only, and its hold checks carry no derate, so the 1.05 GHz revision keeps 5 ps of hold at every SRAM input pin at FF and SS, as the implementation plan sets (section 1.05 GHz revision). The base and the 1.0 GHz revision were released before that margin was set and keep their figures: four SRAM write pins hold under 5 ps at FF (bank 7 ``waddr_in[0]`` at +1.6 ps, bank 5 ``wdata_in[50]`` and ``wdata_in[56]`` at +2.8 and +3.3 ps, bank 1 ``waddr_in[1]`` at +4.6 ps), and every SRAM pin holds more than 50 ps at SS. These pins are inside the block and no parent constraint reaches them, so a chip that needs that margin at FF takes the 1.05 GHz revision.
 
 The clock tree and the clock arrivals of the three revisions are the same (section Clocks). Each faster revision takes more power in the workload, because it runs the same work in a shorter time, and the 1.05 GHz revision's SLVT cells add leakage (section Power and drop). All three passed the parent check in both modes (section Parent check).
+
+Compact derivative
+------------------
+
+The compact derivative is the base's synthesized netlist placed and routed again in a smaller outline, signed off at the base's clock with the base's constraints in both modes (``func.sdc``, ``shift.sdc``, ``common.sdc``). Its ports, port budgets, register map, reset and scan behaviour and its twelve chains of the same lengths are those of the base, but its pin positions, abstract, clock arrivals and timing views are its own, so a parent must take the derivative's views and abstract, not the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact derivative
+   * - outline (die)
+     - 197.64 x 125.28 um, 24,760 um\ :sup:`2`
+     - 178.038 x 112.32 um, 19,997.2 um\ :sup:`2`
+   * - core
+     - 193.32 x 120.96 um, 2.16 um inside the die
+     - 173.718 x 108.0 um, 2.16 um inside the die
+   * - utilization placed, routed
+     - 49%, 52%
+     - 61%, 66%
+   * - banks
+     - two rows of four, 18.36 um channels
+     - two rows of four, 21.62 um channels, pin edges 10 nm past the M5 tracks
+   * - M7 supply straps
+     - 18 VDD and 18 VSS
+     - 16 VDD and 16 VSS
+   * - spare cells
+     - none
+     - 702 in 54 clusters (section Spare cells below)
+   * - setup slack, func SS
+     - +61.1 ps
+     - +74.1 ps
+   * - hold slack, func FF
+     - +1.1 ps
+     - +11.9 ps, every SRAM pin +11.9 ps or more
+   * - insertion, skew of ``clk_core`` at SS
+     - 290.9 ps, 36.4 ps
+     - 298.7 ps, 40.0 ps
+   * - power in the workload, TT
+     - 56.3 mW
+     - 57.4 mW, 1.117 mW of it leakage
+   * - static drop, worst rail
+     - 1.60%
+     - 1.55%
+
+The derivative's figures are those of record r010 until the clean-checkout run of record r011 replaces them.
+
+Pins
+~~~~
+
+Signal pins are on the outline, 0.024 um wide and 0.084 um deep, with bit 0 of every bus at the south or west end, and none on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um from the southwest corner)
+   * - west
+     - ``clk_core``, ``rst_core_n``
+     - M4
+     - 3.18, 4.14
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``
+     - M4
+     - 6.16 to 6.78
+   * - west
+     - ``s_axis_tdata``
+     - M4
+     - 6.97 to 109.16, at 0.192 or 0.24 um pitch
+   * - south
+     - ``clk_reg``, ``rst_reg_n``
+     - M5
+     - 3.18, 4.14
+   * - south
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_error``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - M5
+     - 6.16 to 38.03
+   * - south
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - M5
+     - 38.41 to 47.63
+   * - east
+     - ``operand_valid``, ``operand_ready``, ``operand_last``, ``operand_frame_end``
+     - M4
+     - 3.18 to 4.38
+   * - east
+     - ``operand_data``
+     - M4
+     - 4.81 to 109.16, at 0.384 or 0.432 um pitch
+
+The south pins keep the base's positions. The west edge has a pin on every fourth or fifth M4 track from 6.16 to 109.16 um.
+
+Supply
+~~~~~~
+
+The supply pins are 16 VDD and 16 VSS straps on M7, vertical, 0.544 um wide, running the full height at a pitch of 10.8 um, with the VDD straps centred at x = 8.232 + 10.8 k um and the VSS straps at x = 7.560 + 10.8 k um (k = 0 to 15). The parent grid feeds every strap from M8 at y = 12, 36, 60, 84 and 108 um, the sources of the derivative's drop analysis. Its worst VDD point is a lane register in the north half of the west region (10.8 mV, 1.55%), and its worst VSS point the supply pin of SRAM bank 5 (1.53%). As for the base, the parent's own drop down to M8 adds to these figures.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 54 clusters of spare cells for metal-only changes, one near the centre of each cell of a 9 by 6 grid over the core, those that would fall on a row of banks moved to the nearer edge of the street. Each cluster holds two INVx2, a BUFx2, a NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x1, an INVx4, a BUFx4, an SDFHx1 scan flop and an ICGx1 clock gate, 702 cells in all, and two TIELOx1 cells. The cells of cluster R (grid row from the south) and C (column from the west) are named ``spare_rR_cC_KIND``, with KIND one of ``inv_a``, ``inv_b``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao22``, ``xor2``, ``inv_x4``, ``buf_x4``, ``flop``, ``clock_gate``, ``tie_a`` and ``tie_b``, so that ``get_cells spare_*`` finds them all. Every input is tied low, the gates' through ``tie_a`` (net ``spare_rR_cC_low_a``) and the flop's and clock gate's, clock inputs included, through ``tie_b`` (net ``spare_rR_cC_low_b``). Every output is open. No spare is in a scan chain, and no spare is timed. A change that takes a spare flop must also clock it, through the cluster's clock gate from a nearby leaf of the tree, and must time the new paths in both modes. A metal-only change may use M1 to M7.
+
+What differs from the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline, the pin positions on the west and east edges, the abstract and the number of supply straps.
+* The clock tree, which the same script built again on the derivative's placement, so the clock arrivals and the views' arcs differ from the base's by a few picoseconds. The hand-off views passed the parent check in both modes.
+* The repair, which aims 60 ps and 50 ps past the setup uncertainty after the tree and on global routes, and 14 ps past the hold uncertainty on global routes, 19 ps at the SRAM inputs. The derivative therefore holds 5 ps or more at every SRAM pin and every endpoint at FF.
+* 702 spare cells and 108 tie cells, which the base has none of.

@@ -444,12 +444,12 @@ Global routing then ranked the arrangements. The base's channels gave the most g
    * - global placement density
      - 0.70
 
-The narrower outline and the wider channels leave the lanes, the permutation and the front 71.7 um of width instead of the base's 97.8 um, so they fill that region more densely and part of them spills into the street. The worst paths left are the lanes' quantizer products, whose launch and capture registers sit behind different clock gates. In the timer their launch clock arrives 47 to 77 ps after their capture clock, OCV derates included (the clock check's skew at SS, without derates, is 45.6 ps against a limit of 80 ps). The repair after the tree and on global routes therefore aims 60 ps and 50 ps past the setup uncertainty, where the base aims 20 ps and 10 ps.
+The narrower outline and the wider channels leave the lanes, the permutation and the front 71.7 um of width instead of the base's 97.8 um, so they fill that region more densely (61.9% of its rows at placement, against 49.0% in the base) and part of them spills into the street. The worst paths left are the lanes' quantizer products, whose launch and capture registers sit behind different clock gates. In the timer their launch clock arrives 47 to 77 ps after their capture clock, OCV derates included, while the clock check reads the derivative's skew at SS, without derates, at 40.0 ps against a limit of 80 ps. The repair after the tree and on global routes therefore aims 60 ps and 50 ps past the setup uncertainty, where the base aims 20 ps and 10 ps.
 
 Power grid
 ~~~~~~~~~~
 
-The derivative keeps the base's grid: rails on M1 and M2, straps on M5 at 5.4 um, M6 at 10.8 um and M7 at 10.8 um, and the macro grid over the banks. The same power (about 56 mW in the workload) then falls on a fifth less area, so the current per strap and per rail segment rises by about a quarter. The base dropped 1.60% on its worst rail (record r009) with feed points every 24 um along each M7 strap, so the derivative should drop about 2.0%, within the limit of 3%. The parent feeds its 16 VDD and 16 VSS M7 straps at the same 24 um pitch. ``scripts/power_sources.py`` writes the feed points from the derivative's DEF into its sign-off configuration, where they are the sources of the drop analysis.
+The derivative keeps the base's grid: rails on M1 and M2, straps on M5 at 5.4 um, M6 at 10.8 um and M7 at 10.8 um, and the macro grid over the banks. The same power (about 56 mW in the workload) then falls on a fifth less area, so the current per strap and per rail segment rises by about a quarter. The base dropped 1.60% on its worst rail (record r009) with feed points every 24 um along each M7 strap, so the derivative was expected to drop about 2.0%. Sign-off read 1.55% (record r010), because the worst point of the base, SRAM bank 5, sits below a 15 um stub of M7 beyond the last feed row, which the shorter die cuts to 2 um. The parent feeds its 16 VDD and 16 VSS M7 straps at the same 24 um pitch. ``scripts/power_sources.py`` writes the feed points from the derivative's DEF into its sign-off configuration, where they are the sources of the drop analysis.
 
 Clock tree
 ~~~~~~~~~~
@@ -503,4 +503,4 @@ This gives 702 spare gates, flops and clock gates, about 1.1% of the block's cel
 Hold margins
 ~~~~~~~~~~~~
 
-The derivative holds the margins set for the 1.05 GHz revision from its first hold repair: 5 ps of hold slack at every SRAM input pin at FF and SS, and 5 ps at every endpoint at FF, the scan inputs included. The base's repair aimed 8 ps past the hold uncertainty on global routes, and its sign-off read ``scan_in[7]`` 6.9 ps lower (+1.1 ps at FF). The derivative's repair on global routes therefore aims 14 ps past it. Any endpoint still under 5 ps after routing is mended at its cause by a scripted step on the routed database.
+The derivative holds the margins set for the 1.05 GHz revision from its first hold repair: 5 ps of hold slack at every SRAM input pin at FF and SS, and 5 ps at every endpoint at FF, the scan inputs included. At SS the margin is set for the SRAM pins only, as for the 1.05 GHz revision, although the reason given there for every other endpoint at FF, a parent's flat timing reading a few picoseconds less, holds at SS as well. The base holds +3.7 ps at SS on a Benes scan input, and the derivative's figures are in record r010. The base's repair aimed 8 ps past the hold uncertainty on global routes, and sign-off read ``scan_in[7]`` 6.9 ps lower (+1.1 ps at FF) and an SRAM address pin 6.4 ps lower (+1.6 ps). The derivative's repair on global routes therefore aims 14 ps past the uncertainty. At the SRAM inputs it aims 5 ps further still, because their checks come from the typical-only view and sign-off has read them up to 2.5 ps below the flow's own extraction. For that repair only, the SRAM clock pins take a hold uncertainty of 13 ps, the SDC's 8 ps and the 5 ps above, in place of the SDC's 8 ps. A scripted step on the routed database would mend any endpoint left under 5 ps at sign-off, aiming at 8 ps as the 1.05 GHz rounds do.

@@ -217,7 +217,7 @@ Sign-off still counts the four proved survivors as survivors: its own proofs cut
 Own checks and their faults
 ---------------------------
 
-The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the configuration of each ECO revision all ten. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout.
+The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the configuration of each ECO revision all ten. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout. The compact derivative's configuration carries the first six and the spare-cell check, whose bad input is planted in the derivative's routed DEF. The derivative's own checks (``make compact-own-checks``) run the first six on its layout, with its own outline target in the floorplan check, and the spare-cell check.
 
 .. list-table::
    :header-rows: 1
@@ -252,5 +252,8 @@ The project's own checks cover what sign-off does not measure, and each is regis
    * - equivalence of the revision with the frozen netlist
      - one gate of the revision's netlist inverted
      - the checker finds a difference
+   * - spare cells of the derivative (count, mix, spread, tied inputs, open outputs, no chain)
+     - one input of ``spare_r0_c0_nand2`` taken off its tie net in the routed DEF
+     - the untied input named
 
 In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision).

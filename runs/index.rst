@@ -96,3 +96,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 9,794 placed
      - ``r009_fast_and_release.rst``
+   * - r010
+     - the compact derivative: floorplan trials to global or detailed route, then GDS and a whole sign-off (failing only record)
+     - 0 (+74.1 sign-off)
+     - 0
+     - +11.9 (FF)
+     - 0 after repair
+     - 0
+     - 10,025 routed
+     - ``r010_compact_floorplan.rst``
