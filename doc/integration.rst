@@ -252,7 +252,7 @@ The register port is a four-phase level handshake on ``clk_reg``, and the regist
 Power and drop
 --------------
 
-The figures come from the whole sign-off of each revision (the base and the 1.0 GHz revision in records r007 and r009, the 1.05 GHz revision in record r009), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base, 3.11 to 3.14 mW at 1.0 GHz and 3.24 to 3.28 mW at 1.05 GHz, so the SRAM share and the drop are estimates.
+The figures come from the whole sign-off of each revision (the base and the 1.0 GHz revision in records r007 and r009, the 1.05 GHz revision in record r009, the compact derivative in record r010), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base, 3.11 to 3.14 mW at 1.0 GHz, 3.24 to 3.28 mW at 1.05 GHz and 3.005 mW or more in the derivative, so the SRAM share and the drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -261,32 +261,39 @@ The figures come from the whole sign-off of each revision (the base and the 1.0 
      - Base
      - 1.0 GHz
      - 1.05 GHz
+     - Compact derivative
    * - power in the workload
      - 56.3 mW
      - 58.0 mW
      - 61.2 mW
+     - 57.4 mW
    * - of which the eight SRAMs
      - 24.1 mW
      - 25.0 mW
      - 26.1 mW
+     - 24.2 mW
    * - of which the clock network
      - 8.3 mW
      - 8.7 mW
      - 9.1 mW
+     - 9.2 mW
    * - of which leakage
      - 1.115 mW
      - 1.115 mW
+     - 1.117 mW
      - 1.117 mW
    * - static drop, worst rail
      - 1.60% (11.2 mV), limit 3%
      - 1.66% (11.6 mV)
      - 1.73% (12.1 mV)
+     - 1.55% (10.8 mV)
    * - static drop, worst standard-cell pin
      - 1.29% (9.0 mV)
      - 1.34% (9.4 mV)
      - 1.41% (9.9 mV)
+     - 1.55% (10.8 mV)
 
-The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
+The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. In the compact derivative the worst VDD point is a lane register in the north half of the west region, where its cells are densest, and the worst VSS point is again bank 5. The derivative takes 1.1 mW more than the base, 0.9 mW of it in its clock network, whose tree was built again on the derivative's placement. Where in the tree the difference lies was not analysed. Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----
@@ -296,7 +303,7 @@ Scan is stitched after synthesis into 12 chains, with ``scan_in[i]`` and ``scan_
 Parent check
 ------------
 
-``make parent-check-base``, ``make parent-check-eco`` and ``make parent-check-fast`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths, first in the functional mode and then in scan shift. Each target runs both comparisons and fails if either fails. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the block's own file of the mode under check (the revision's functional file, or ``shift.sdc``), with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
+``make parent-check-base``, ``make parent-check-eco``, ``make parent-check-fast`` and ``make parent-check-compact`` time the Liberty views in a parent and the block flat, one corner a session, and compare their port paths, first in the functional mode and then in scan shift. Each target runs both comparisons and fails if either fails. The parent (``tests/parent``) instantiates ``rebun_tlp`` once with every port wired straight to a parent port, and is read with the technology LEF, the cell LEFs, the block's abstract and each Liberty view. Its constraints are the block's own file of the mode under check (the revision's functional file, or ``shift.sdc``), with the parent's own common part in place of the block's. They keep the block's clocks, shares, uncertainty, derates on delays, drivers and loads, and propagate the clocks, which reach the block's pins through the port drivers alone. Since the view's arcs already hold the insertion to each register, the parent's registers are taken as clocked at the block's reference register, late for maximum and early for minimum delays, from the flat run at the same corner.
 
 The flat side reads the routed netlist, its SPEF and the block's own SDC of the same mode. The check compares the worst slack of each port group, setup at SS and hold at FF, and fails where the two differ by more than 5 ps. A lower slack in the parent is accepted where it lies within 5 ps of the flat slack without clock reconvergence credit. Flat timing credits the clock path that a launching register shares with the reference register, and a parent whose registers share none of the block's tree cannot take that credit. On every revision the check passed in the functional mode (records r007 and r009), with the figures below.
 
@@ -362,7 +369,7 @@ The flat side reads the routed netlist, its SPEF and the block's own SDC of the 
 
 The revisions differ in the setup slack of the ``clk_core`` groups, which each shorter period lowers (by 20.8 to 25.0 ps at 1000 ps and by 44.6 to 53.6 ps at 952.4 ps), and the 1.05 GHz revision also in the hold of the scan inputs, whose thinnest path (``scan_in[7]``) has a delay cell there. Their differences between view and flat timing, and their other hold figures, are the same. In these checks inputs agree within 0.4 ps on every port. Output slacks in the parent are lower by the clock reconvergence credit, so the views are pessimistic there by up to 28.1 ps at SS. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. On the earlier layout of record r005, the views read without the derates in the parent put the outputs up to 10.8 ps better than flat timing (``operand_last`` at SS setup), which is why the parent derates delays. That comparison was not repeated on record r007. ``scan_out`` is held low in functional mode and is untimed on both sides. The resets are shown but not compared. Flat timing bounds them to 1000 ps from the pin, while the views turn that bound into a setup arc that includes the insertion delay and reads 235.7 ps better at SS.
 
-In scan shift the parent reads the shift views with ``shift.sdc`` and the parent's common part, so it takes the block's shift clocks (both at 10 ns), its 300 ps setup uncertainty, its shares (40% of 10 ns on every port) and the case analysis that holds ``scan_enable`` at 1. The flat side reads the routed netlist, its SPEF and ``shift.sdc``. The reference registers and their arrivals are those of the functional mode (section Clocks) at every corner. The comparison has the same checks, bound and credit rule, and it also fails if the scan inputs or ``scan_out`` are untimed on both sides. The figures below come from ``make parent-check-base`` and ``make parent-check-eco``, which passed in both modes and gave the functional figures above again. The two give the same shift figures to the last reported digit, because shift runs both at the same period and none of the 1.0 GHz revision's six cells is on a port's worst path. ``make parent-check-fast`` gave the same figures in shift, but for the hold of the scan inputs at FF (9.6 ps in the parent, 9.7 ps flat).
+In scan shift the parent reads the shift views with ``shift.sdc`` and the parent's common part, so it takes the block's shift clocks (both at 10 ns), its 300 ps setup uncertainty, its shares (40% of 10 ns on every port) and the case analysis that holds ``scan_enable`` at 1. The flat side reads the routed netlist, its SPEF and ``shift.sdc``. The reference registers and their arrivals are those of the functional mode (section Clocks) at every corner. The comparison has the same checks, bound and credit rule, and it also fails if the scan inputs or ``scan_out`` are untimed on both sides. The figures below come from ``make parent-check-base`` and ``make parent-check-eco``, which passed in both modes and gave the functional figures above again. The two give the same shift figures to the last reported digit, because shift runs both at the same period and none of the 1.0 GHz revision's six cells is on a port's worst path. ``make parent-check-fast`` gave the same figures in shift, but for the hold of the scan inputs at FF (9.6 ps in the parent, 9.7 ps flat). ``make parent-check-compact`` passed in both modes on the derivative's own views, every port within the bound or the reconvergence credit (record r010). Its worst hold of the scan inputs at FF is 19.5 ps in the parent against 19.7 ps flat.
 
 .. list-table::
    :header-rows: 1

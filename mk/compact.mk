@@ -52,3 +52,12 @@ compact-scan-sim:
 
 compact-four-state:
 	$(compact_make) four-state-final
+
+# setup slack of the derivative at 1000 ps, for information: sign-off's slack check with the 1.0 GHz revision's
+# functional constraints, from a copy of the derivative's configuration written here
+.PHONY: compact-probe-1000
+compact-probe-1000:
+	mkdir -p $(COMPACT)/probe
+	sed -e 's#constraints/func.sdc#constraints/func_eco.sdc#' -e 's#^name = "rebun_tlp_compact"#name = "rebun_tlp_compact_1000"#' \
+	  $(COMPACT_CONFIG) > $(COMPACT)/probe/rebun_tlp_compact_1000.toml
+	signoff run $(COMPACT)/probe/rebun_tlp_compact_1000.toml --only slack --out build/signoff_compact_1000
