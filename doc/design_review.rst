@@ -193,7 +193,7 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - The derivative starts at 59.7% utilization, while the specification asks for 48%. At 48% the same cells need a core of 23,347 um\ :sup:`2`, more than the derivative's whole die, yet the plan said that the derivative keeps every target.
      - high
      - The derivative's own outline target (a die of at most 20,000 um\ :sup:`2` at about 60%) takes the place of the 48% for the derivative alone, and the plan says so. The floorplan check holds it, the sign-off limits are unchanged, and the base keeps its 48% and its outline goal.
-     - ``make compact-floorplan-check``: 61.2% placed, die 19,997.2 um\ :sup:`2`
+     - ``make compact-floorplan-check``: 61.3% placed, die 19,997.2 um\ :sup:`2`
    * - R37
      - The outline takes 4,082 of the 4,623 um\ :sup:`2` of core it removes from the west region, which holds 65% of the base's cell area. Projected from the base's placement, that region would be 82.5% full, above the placement density of 0.70.
      - medium

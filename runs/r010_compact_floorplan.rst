@@ -208,6 +208,8 @@ Sign-off of the chosen layout
      - 290.9 ps, 36.4 ps
      - 298.7 ps, 40.0 ps
 
-The drop stayed under the base's although the same power falls on a fifth less area. The shorter die leaves 2 um of M7 above the last feed row, against 15 um in the base, and the worst VDD point moved from SRAM bank 5 to a lane register in the north half of the west region (10.82 mV), where the cells are densest. The project's own checks passed on the layout: the clock tree at every corner and mode, SLVT at 0%, every SRAM at 3.005 mW or more, the scan shift through all 12 chains (12,134 flops, 0 mismatches), the four-state netlist run, the floorplan check with the derivative's target (61.2% placed, 19,997.2 um\ :sup:`2`) and the spare check. The hand-off views passed the parent check in both modes.
+The drop stayed under the base's although the same power falls on a fifth less area. The shorter die leaves 2 um of M7 above the last feed row, against 15 um in the base, and the worst VDD point moved from SRAM bank 5 to a lane register in the north half of the west region (10.82 mV), where the cells are densest. The project's own checks passed on the layout: the clock tree at every corner and mode, SLVT at 0%, every SRAM at 3.005 mW or more, the scan shift through all 12 chains (12,134 flops, 0 mismatches), the four-state netlist run, the floorplan check with the derivative's target (61.3% placed, 19,997.2 um\ :sup:`2`) and the spare check. The hand-off views passed the parent check in both modes.
+
+The floorplan check's new targets were seen to fail on the same placed DEF: with ``--max-die-area 19000`` it printed ``FAIL  die 178.038 x 112.320 um, 19,997.2 um2 (at most 19,000)``, and with the base's ``--utilization 0.48`` it printed ``FAIL  utilization 61.3% of a 173.72 x 108.00 um core (target 48%)``.
 
 Not run here: the sign-off with ``--record`` and ``--release`` from a clean checkout, which the next record gives.
