@@ -16,6 +16,23 @@ rebun_tlp,setup_slack_ns,0.061124
 rebun_tlp,synth_cells,52788
 rebun_tlp,timed_endpoints,52422
 rebun_tlp,wire_length_um,409865
+rebun_tlp_compact,bench_patch_beats_per_cycle,1
+rebun_tlp_compact,bench_workload_end_ns,7589.93
+rebun_tlp_compact,bench_workload_start_ns,1589.05
+rebun_tlp_compact,bench_write_latency_cycles,10
+rebun_tlp_compact,cell_area_um2,10025.4
+rebun_tlp_compact,core_area_um2,18761.5
+rebun_tlp_compact,die_area_um2,19997.2
+rebun_tlp_compact,excepted_endpoints,5820
+rebun_tlp_compact,exceptions,8
+rebun_tlp_compact,hold_slack_ns,0.011863
+rebun_tlp_compact,max_delays_ns,1
+rebun_tlp_compact,period_ns,1.0416
+rebun_tlp_compact,power_mw,57.4058
+rebun_tlp_compact,setup_slack_ns,0.074087
+rebun_tlp_compact,synth_cells,52788
+rebun_tlp_compact,timed_endpoints,52422
+rebun_tlp_compact,wire_length_um,413571
 rebun_tlp_eco,bench_patch_beats_per_cycle,1
 rebun_tlp_eco,bench_workload_end_ns,7348
 rebun_tlp_eco,bench_workload_start_ns,1589
