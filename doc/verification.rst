@@ -256,4 +256,4 @@ The project's own checks cover what sign-off does not measure, and each is regis
      - one input of ``spare_r0_c0_nand2`` taken off its tie net in the routed DEF
      - the untied input named
 
-In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision).
+In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision). In the clean-checkout run of record r011 every fault of the four configurations was caught (6 of 6 for the base, 10 of 10 for each ECO revision, 7 of 7 for the compact derivative).

@@ -105,3 +105,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 10,025 routed
      - ``r010_compact_floorplan.rst``
+   * - r011
+     - whole sign-off of three revisions and the compact derivative from a clean checkout, PASS
+     - 0 (+61.1 base, +26.6 at 1.0 GHz, +22.1 at 1.05 GHz, +74.1 compact)
+     - 0
+     - +1.1 (FF), +5.8 at 1.05 GHz, +11.9 compact
+     - 0
+     - 0
+     - 9,794 base, 10,025 compact (sign-off cell area)
+     - ``r011_compact_and_release.rst``
