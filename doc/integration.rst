@@ -516,7 +516,7 @@ The compact derivative is the base's synthesized netlist placed and routed again
      - 1.60%
      - 1.55%
 
-The derivative's figures are those of record r010 until the clean-checkout run of record r011 replaces them.
+The derivative's figures come from record r010, and the clean-checkout run of record r011 gave the same layout and the same sign-off figures.
 
 Pins
 ~~~~
