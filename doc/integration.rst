@@ -3,6 +3,148 @@ Rebun-TLP integration notes
 
 Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in three revisions of one layout and a compact derivative. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. The compact derivative implements the base's netlist at the base's clock in a die a fifth smaller, with spare cells, and has its own pins, abstract and views (section Compact derivative). All four passed the whole sign-off (records r007, r009 and r011).
 
+Layouts and make targets
+------------------------
+
+Release 1.3 holds five layouts of ``rebun_tlp``. The base and its 1.0 GHz and 1.05 GHz revisions are one layout at three clock periods. The compact derivative and its metal revision share a smaller outline. Each layout has its own sign-off configuration, build folder and hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core`` period
+     - Register file
+     - Configuration
+     - Build folder
+     - Hand-off folder
+   * - base
+     - 1041.6 ps (960 MHz)
+     - revision 1
+     - ``signoff/rebun_tlp.toml``
+     - ``build``
+     - ``build/handoff/base``
+   * - 1.0 GHz revision
+     - 1000 ps
+     - revision 1
+     - ``signoff/rebun_tlp_eco.toml``
+     - ``build/eco``
+     - ``build/handoff/eco``
+   * - 1.05 GHz revision
+     - 952.4 ps
+     - revision 1
+     - ``signoff/rebun_tlp_fast.toml``
+     - ``build/fast``
+     - ``build/handoff/fast``
+   * - compact derivative
+     - 1041.6 ps
+     - revision 1
+     - ``signoff/rebun_tlp_compact.toml``
+     - ``build/compact``
+     - ``build/handoff/compact``
+   * - metal revision
+     - 1041.6 ps
+     - revision 2
+     - ``signoff/rebun_tlp_compact_metal.toml``
+     - ``build/compact_metal``
+     - ``build/handoff/compact_metal``
+
+The base is built from the RTL through synthesis, placement and routing, and its layout is frozen. The 1.0 GHz revision is a timing ECO of the frozen base that swaps six of its cells to SLVT. The 1.05 GHz revision starts from the 1.0 GHz layout, swaps 282 more cells to SLVT and adds nine hold cells. The compact derivative implements the base's synthesized netlist at the base's clock in a die of 19,997.2 um\ :sup:`2` instead of 24,760 um\ :sup:`2`, and carries 702 spare cells for metal-only changes. These four layouts carry revision 1 of the register file. Sections Revisions and Compact derivative give their particulars.
+
+The metal revision carries revision 2, which refuses an enable write while ``GEOMETRY`` holds a width or a height of zero and reads 2 in ``ID[15:8]`` (the Rebun-TLP interface specification, section Revisions). It is made on the derivative's routed database by 22 of its spare cells, with no cell added, removed, moved or resized, and it changes twelve masks, V1 to M7 (section Metal revision). Revision 2 is a patch in ``eco/`` that is applied to a copy of the RTL in ``build/rtl_rev2``, so ``rtl/`` is the same as in release 1.2.
+
+.. image:: images/compact_metal_patch.png
+   :width: 480
+
+The picture shows the metal revision's patch in the register file's corner of the die, with only the wires of the rerouted nets drawn (record r012).
+
+Each layout is built by its own targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Targets
+     - Work
+   * - base
+     - ``make place timing picture``
+     - to detailed placement, with its timing report and picture
+   * - base
+     - ``make final gds``
+     - to GDS
+   * - 1.0 GHz revision
+     - ``make eco-round1 eco-final eco-gds``
+     - from the frozen base to GDS
+   * - 1.05 GHz revision
+     - ``make fast-budget``
+     - times the 1.0 GHz layout at 952.4 ps by group
+   * - 1.05 GHz revision
+     - ``make fast-round1 fast-round2 fast-final fast-gds``
+     - from the 1.0 GHz layout to GDS
+   * - compact derivative
+     - ``make compact-place compact-final compact-gds compact-picture``
+     - the base's stages with ``B=build/compact`` and the settings of ``flow/compact.tcl``
+   * - compact derivative
+     - ``make compact-own-checks``
+     - the derivative's own checks
+   * - compact derivative
+     - ``make compact-probe-1000``
+     - times the derivative at 1000 ps, for information
+   * - metal revision
+     - ``make rtl-rev2 synth-rev2``
+     - patches and synthesizes revision 2
+   * - metal revision
+     - ``make metal-cone metal-round metal-final metal-gds metal-picture``
+     - from the derivative's routed database to GDS
+   * - metal revision
+     - ``make metal-own-checks``
+     - the metal revision's own checks
+
+The targets that serve every layout are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make signoff``
+     - builds all five layouts to GDS and signs each off, as described below
+   * - ``make handoff``
+     - collects each layout's hand-off views (GDS, database, DEF, netlist, SPEF per corner, LEF, Liberty for SS, TT and FF in the functional and the shift mode, and the SDC by mode) in its hand-off folder
+   * - ``make parent-check``
+     - times those views in a parent against flat timing in both modes (section Parent check)
+   * - ``make clock-study``
+     - compares the derivative's clock network with the base's (section Clock network)
+   * - ``make hold-causes``
+     - the hold repair by cause
+   * - ``make worst-endpoints``
+     - the worst setup endpoints by group
+   * - ``make equiv``
+     - proves the placed netlist equal to the RTL
+   * - ``make early``
+     - sign-off's early checks
+   * - ``make formal-survivors``
+     - reruns the proofs of the mutant survivors
+
+``make signoff`` builds the five layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, and the scan shift and four-state runs on the routed netlist. The other own checks depend on the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Own checks beyond those of every layout
+   * - 1.0 GHz and 1.05 GHz revisions
+     - the instances touched, the macros and power grid against the base, and the equivalence of the netlist with the frozen one
+   * - compact derivative
+     - the floorplan check against the derivative's own outline target, and the spare-cell check
+   * - metal revision
+     - the spare check against the round's list, the masks and nets that differ from the derivative, and equivalence with revision 2's RTL and with its synthesis
+
+After the five sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the five sign-off runs. The metal revision's run takes about 38 minutes, most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout took 126 minutes on 15 cores.
+
+Release 1.3 was signed off from a clean checkout of commit 071f9be beside the locked limits (record r012). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all five layouts, and the own checks, the parent check of every layout in both modes and the survivors' proofs passed. ``signoff run --release`` then gave SIGNOFF PASS for each of the five with nothing open, and ``tb/pending`` lists nothing. The four layouts of release 1.2 rebuild with its DEF, netlist, database and SPEF byte for byte, and with GDS files that differ only in their dates. The figures of the targets table in ``README.rst`` come from the runs of commit 071f9be, and records r011 and r012 give the same figures for the four released layouts. The derivative's setup slack at 1000 ps is the exception, which ``make compact-probe-1000`` gave at commit 9a7889e.
+
+The outline of the base was fixed from the first synthesis, which chose four descriptor entries (record r002, and the implementation plan, section Floorplan). The compact derivative's outline target, a die of at most 20,000 um\ :sup:`2` at about 60% utilization, takes the place of the specification's 48% for the derivative alone (the implementation plan, section Compact derivative). The project's floorplan check holds the derivative to it, not the sign-off limits. In the base and the 1.0 GHz revision, hold at FF is closed with 1.1 ps in hand on a scan input, and four SRAM write pins hold under the 5 ps that the 1.05 GHz revision and the compact derivative keep for the typical-only view (section Revisions).
+
 Deliverables
 ------------
 
@@ -293,7 +435,7 @@ The figures come from the whole sign-off of each revision (the base and the 1.0 
      - 1.41% (9.9 mV)
      - 1.55% (10.8 mV)
 
-The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. In the compact derivative the worst VDD point is a lane register in the north half of the west region, where its cells are densest, and the worst VSS point is again bank 5. The derivative takes 1.1 mW more than the base, 0.9 mW of it in its clock network, whose tree was built again on the derivative's placement. Where in the tree the difference lies was not analysed. Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
+The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. In the compact derivative the worst VDD point is a lane register in the north half of the west region, where its cells are densest, and the worst VSS point is again bank 5. The derivative takes 1.1 mW more than the base, 0.9 mW of it in its clock network, whose tree was built again on the derivative's placement. That difference, 0.878 mW (9.223 mW against 8.345 mW in record r011), lies in about 317 buffers that the tree builder added to the tap trees of the two west quadrants to balance the gated branches (section Clock network, from ``make clock-study``). Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----

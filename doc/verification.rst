@@ -167,7 +167,7 @@ The write of 1 with an empty ``GEOMETRY`` is made in five runs:
 
 Each is followed by the checks of the table's third and fourth rows. The release times of ``reset_core`` and ``reset_both`` put the request at the core's first cycle out of reset and just after it. A scratch copy of the bench that also read the design's access strobe saw the enable write start in the core's first cycle after the reset for offsets 3 to 5, and in its second or third cycle for offsets 0 to 2, in both runs.
 
-The reference model takes the revision as an argument (``RebunModel(entries, revision)``), and ``python3 model/check_model.py --revision 2`` runs its checks for revision 2 (the default is 1). The checks cover the ``ID`` word, the enable before any ``GEOMETRY`` write, the three empty geometries and an enable after a core reset (refused in revision 2, taken in revision 1), writes of 0, and width 1 and height 1 with two frames of one beat.
+The reference model takes the revision as an argument (``RebunModel(entries, revision)``), and ``python3 model/check_model.py --revision 2`` runs its checks for revision 2 (the default is 1), on a model with four descriptor entries as in every layout. The checks cover the ``ID`` word, the enable before any ``GEOMETRY`` write, the three empty geometries and an enable after a core reset (refused in revision 2, taken in revision 1), writes of 0, and width 1 and height 1 with two frames of one beat.
 
 Each added check was seen to fail once on a bad input on 2026-12-26. The first two rows are sign-off bench runs on scratch copies of the design files, with every run failing. The others changed one line of revision 2's ``register_file.sv`` in a scratch copy and ran the bench in Verilator, and the model's rows changed one line of a scratch copy of the model.
 

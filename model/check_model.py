@@ -18,6 +18,7 @@ from rebun_model import (
 from throughput import frame_banks, measure, stall_cycles
 
 ONE = 0x3F80
+ENTRIES = 4
 results = []
 revision = 1
 
@@ -147,8 +148,8 @@ def exactly_once_checks():
               f"writes per byte {min(counts)} to {max(counts)}, {misplaced} misplaced")
 
 
-def loaded_model(program, width, height, scales, e4m3=0, entries=6):
-    block = RebunModel(entries, revision)
+def loaded_model(program, width, height, scales, e4m3=0):
+    block = RebunModel(ENTRIES, revision)
     for channel, (scale, zero_point) in enumerate(scales):
         block.register_write(SCALE_BASE + channel, scale | ((zero_point & 0xFF) << 16))
     for address, data in program.register_writes(width, height, e4m3=e4m3):
@@ -282,20 +283,27 @@ REVISION_IDS = {1: 0x52540104, 2: 0x52540204}
 
 
 def register_checks():
-    block = RebunModel(6, revision)
-    good = block.register_read(model.ID) == (0x52540006 | (revision << 8), False)
-    good &= RebunModel(4, revision).register_read(model.ID) == (REVISION_IDS[revision], False)
+    block = RebunModel(ENTRIES, revision)
+    good = block.register_read(model.ID) == (REVISION_IDS[revision], False)
     good &= block.register_read(STATUS) == (1, False)
     good &= not block.register_write(GEOMETRY, 0xFFFFFFFF)
     good &= block.register_read(GEOMETRY) == (0x0FFF0FFF, False)
+
+    # table edges before the enable, since every table write is refused once enabled
+    last_word = model.DESCRIPTOR_BASE + 16 * (ENTRIES - 1) + 8
+    good &= not block.register_write(last_word, 0x1FF)
+    good &= block.register_read(last_word) == (0x1FF, False)
+    good &= block.register_write(model.DESCRIPTOR_BASE + 16 * ENTRIES, 0)
+    good &= block.register_read(model.DESCRIPTOR_BASE + 16 * ENTRIES)[1]
+    good &= block.register_read(model.DESCRIPTOR_BASE + 9)[1]
+    good &= not block.register_read(STATUS)[0] & model.STATUS_WRITE_REJECTED
+
     block.register_write(CONTROL, 1)
     good &= block.register_write(FORMAT, 1)
     good &= block.register_write(SCALE_BASE, 1)
     good &= block.register_read(FORMAT) == (0, False)
     good &= bool(block.register_read(STATUS)[0] & model.STATUS_WRITE_REJECTED)
     good &= block.register_write(model.ID, 0) and block.register_write(0x0007, 0)
-    good &= block.register_write(model.DESCRIPTOR_BASE + 16 * 6, 0)
-    good &= block.register_read(model.DESCRIPTOR_BASE + 9)[1]
     block.register_write(STATUS, model.STATUS_WRITE_REJECTED)
     good &= block.register_read(STATUS) == (0, False)
     check(f"register map, refused writes and write-1-to-clear (ID 0x{REVISION_IDS[revision]:08x} with four entries)", good)
@@ -320,7 +328,7 @@ def enable_checks():
         ("with width 9 and height 0", 9),
         ("with width 0 and height 0", 0xF000F000),
     ]
-    block = RebunModel(6, revision)
+    block = RebunModel(ENTRIES, revision)
     for name, geometry in cases:
         if geometry is not None:
             assert not block.register_write(GEOMETRY, geometry)
@@ -362,18 +370,18 @@ def enable_checks():
 def entry_index_check():
     program = row_major_program(model.ORDER_INTERLEAVED, 1)
     block = loaded_model(program, 32 * 8, 1, patch_scales())
-    for entry in range(6):
+    block.register_write(CONTROL, 0)
+    for entry in range(ENTRIES):
         for word, value in enumerate(program.entries[0].words()):
-            block.register_write(CONTROL, 0)
             block.register_write(model.DESCRIPTOR_BASE + 16 * entry + word, value)
-    block.register_write(PROGRAM, 5 | (3 << 4))
+    block.register_write(PROGRAM, 3 | (5 << 4))
     block.register_write(CONTROL, 1)
     send_frame(block, block.geometry(), counting_sample)
     beats = list(block.operand)
 
-    # entries 5, 6, 7, 8, 5, ...: beats 0 and 4 fill tile row 0 and the rest write nothing
+    # entries 3, 4, 5, 6, 7, 8, 3, 4: beats 0 and 6 fill tile row 0 and the rest write nothing
     expected = [quantize(counting_sample(beat, lane), ONE, 0, 0)
-                for beat in (0, 4) for lane in range(32)]
+                for beat in (0, 6) for lane in range(32)]
     check("entry index past the table writes nothing and does not wrap",
           len(beats) == 2 and beats[0].data + beats[1].data == expected and beats[-1].frame_end)
 
