@@ -3,6 +3,9 @@ B ?= build
 LAYOUT_SETTINGS ?=
 export LAYOUT_BUILD = $(B)
 export LAYOUT_SETTINGS
+# a layout built from another netlist or against other functional constraints names them in its settings too
+LAYOUT_NETLIST ?= build/synth/rebun_tlp.v
+LAYOUT_SDC ?=
 
 include tools/tools.mk
 include mk/backend.mk
@@ -13,12 +16,14 @@ include mk/eco.mk
 include mk/fast.mk
 include mk/compact.mk
 include mk/compact_metal.mk
+include mk/stepping2.mk
+include mk/power.mk
 include mk/clock_study.mk
 include mk/formal.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-LIBRARIES := flow/libraries.tcl $(LAYOUT_SETTINGS)
+LIBRARIES := flow/libraries.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)
 BUILD_REAL = $(realpath $(B))
 SIGNOFF_CONFIG ?= signoff/rebun_tlp.toml
 
@@ -54,7 +59,7 @@ build/synth/rebun_tlp.v: build/stamps/synth.sha
 
 # floorplan, scan swap, placement
 floorplan: $(B)/floorplan/floorplan.odb
-$(B)/floorplan/floorplan.odb: build/synth/rebun_tlp.v $(B)/stamps/floorplan.sha
+$(B)/floorplan/floorplan.odb: $(LAYOUT_NETLIST) $(B)/stamps/floorplan.sha
 	mkdir -p $(B)/floorplan
 	$(call run_layout,flow/floorplan.tcl,$(B)/floorplan/floorplan.log)
 

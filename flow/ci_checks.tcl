@@ -7,7 +7,7 @@ set failures {}
 # constraints
 # every object that the constraints name must exist, so a warning while they are read counts as a failure.
 with_output_to_variable sdc_messages {
-  read_sdc constraints/func.sdc
+  read_sdc [layout_setting functional_sdc constraints/func.sdc]
 }
 puts $sdc_messages
 foreach line [split $sdc_messages \n] {

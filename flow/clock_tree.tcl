@@ -1,6 +1,6 @@
 source flow/corners.tcl
 read_db $build/place/placed.odb
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
@@ -58,10 +58,17 @@ puts [format "clock tree: %d sinks on clk_core, %d registers behind them, load c
   [llength $sinks] $total_weight [expr {$centre_x / $units}] [expr {$centre_y / $units}]]
 
 # quadrants around the load centre
-set quadrants {{} {} {} {}}
+# a layout may keep the whole west half under one tap, so that the lanes share one branch of the trunk, and
+# then splits only the east half in two
+set west_whole [layout_setting west_tap_whole 0]
+set quadrants [expr {$west_whole ? {{} {} {}} : {{} {} {} {}}}]
 foreach sink $sinks {
   lassign $sink pin x y weight
-  set index [expr {($x >= $centre_x) + 2 * ($y >= $centre_y)}]
+  if {$west_whole} {
+    set index [expr {$x < $centre_x ? 0 : 1 + ($y >= $centre_y)}]
+  } else {
+    set index [expr {($x >= $centre_x) + 2 * ($y >= $centre_y)}]
+  }
   lset quadrants $index [concat [lindex $quadrants $index] [list $sink]]
 }
 
@@ -77,7 +84,7 @@ set trunk_net [connect_net clk_core_trunk [list [$entry findITerm Y] [$spine fin
 # taps at the load centre of each quadrant
 set spine_pins [list [$spine findITerm Y]]
 set tap_nets {}
-foreach members $quadrants index {0 1 2 3} {
+foreach members $quadrants index [lrange {0 1 2 3} 0 [expr {[llength $quadrants] - 1}]] {
   set weight 0
   set sum_x 0.0
   set sum_y 0.0
@@ -122,12 +129,14 @@ foreach inst [$block getInsts] {
 # tree below the taps and behind the gates, and the clk_reg tree from its port
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers [layout_setting tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 set register_port_net [[[$block findBTerm clk_reg] getNet] getName]
-clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 40 -max_slew 45 -apply_ndr none
+set gate_options [layout_setting gate_tree_options {}]
+clock_tree_synthesis -clk_nets $gated_nets -root_buf [layout_setting gate_root_buffer BUFx12f_ASAP7_75t_L] -buf_list $clock_buffers \
+  -max_skew [layout_setting tree_max_skew 40] -max_slew [layout_setting tree_max_slew 45] -apply_ndr none {*}$gate_options
+set tap_options [layout_setting tap_tree_options {}]
 clock_tree_synthesis -clk_nets [concat $tap_nets $register_port_net] -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list $clock_buffers -max_skew 40 -max_slew 45 -apply_ndr none
+  -buf_list $clock_buffers -max_skew [layout_setting tree_max_skew 40] -max_slew [layout_setting tree_max_slew 45] -apply_ndr none {*}$tap_options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -33,4 +33,15 @@ foreach corner $corners {
     fakeregfile_128x64.lib] {
     read_liberty -corner $corner $lib_dir/$name
   }
+  # threshold flavours beside LVT, where the layout's settings allow them
+  foreach flavour [layout_setting flavours {}] {
+    foreach name [list \
+      asap7sc7p5t_SEQ_${flavour}_${suffix}_nldm_220123.lib \
+      asap7sc7p5t_INVBUF_${flavour}_${suffix}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_${flavour}_${suffix}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_${flavour}_${suffix}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_${flavour}_${suffix}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $lib_dir/$name
+    }
+  }
 }

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_db $build/scan/stitched.odb
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
@@ -17,6 +17,50 @@ set_case_analysis 0 [get_ports scan_enable]
 # spare cells, where the layout's settings ask for them
 if {[layout_setting spare_columns 0] > 0} {
   source flow/spare_cells.tcl
+}
+
+# clock gates beside their registers
+# a gate placed far from its registers needs buffers below it, and the tree then pads the other branches to match
+set gate_reach [layout_setting gate_reach {}]
+if {$gate_reach ne ""} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [$net getITerms] {
+      set load [$pin getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      incr count
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    lassign [$inst getLocation] gate_x gate_y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+    if {$distance > $gate_reach} {
+      puts [format "clock gate %s: %d loads, moved %.1f um" [$inst getName] $count $distance]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clock gates moved beside their registers: $moved"
 }
 
 # supplies of the repair and spare cells

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 read_db $build/route/global.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
 

@@ -2,7 +2,7 @@ set corners {slow typical fast}
 source flow/corners.tcl
 read_db $build/route/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 
 # outputs

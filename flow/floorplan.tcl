@@ -3,9 +3,12 @@ source flow/libraries.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_verilog build/synth/rebun_tlp.v
+foreach flavour [layout_setting flavours {}] {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R SLVT SL} $flavour]_1x_220121a.lef
+}
+read_verilog [layout_setting netlist build/synth/rebun_tlp.v]
 link_design rebun_tlp
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

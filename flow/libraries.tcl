@@ -27,3 +27,13 @@ foreach name {
 } {
   read_liberty $lib_dir/$name
 }
+foreach flavour [layout_setting flavours {}] {
+  foreach name [list \
+    asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib \
+    asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/$name
+  }
+}

@@ -3,7 +3,7 @@ read_db $build/cts/clock_tree.odb
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M6
@@ -47,11 +47,25 @@ set_dont_touch $port_buffers
 unset_case_analysis [get_ports scan_enable]
 repair_design
 repair_timing -setup -setup_margin [layout_setting tree_setup_margin 20]
+# slack beyond the margin goes to power, by smaller cells and slower threshold flavours
+if {[layout_setting recover_power 0] > 0} {
+  repair_timing -recover_power [layout_setting recover_power 0] -setup_margin [layout_setting tree_setup_margin 20]
+}
 # hold repair alone may take the kit's delay cells, which the bar on weak cells above excludes, because one
 # of them does the work of several plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# with RVT cells allowed, their plain buffers would serve as slow hold buffers at several times a delay cell's
+# internal power, so hold repair takes the RVT delay cells instead
+if {"RVT" in [layout_setting flavours {}]} {
+  set_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
+  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
 repair_timing -hold -hold_margin [layout_setting tree_hold_margin 0] -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+if {"RVT" in [layout_setting flavours {}]} {
+  set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  unset_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
+}
 set_case_analysis 0 [get_ports scan_enable]
 
 global_connect

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_db $build/place/placed.odb
-read_sdc constraints/func.sdc
+read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

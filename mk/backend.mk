@@ -1,6 +1,10 @@
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FINAL = $(B)/final/rebun_tlp
-CORNER_LIBRARIES := flow/corners.tcl $(LAYOUT_SETTINGS)
+CORNER_LIBRARIES := flow/corners.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)
+# cells of other threshold flavours, where a layout's settings allow them (R for RVT)
+LAYOUT_FLAVOURS ?=
+LAYOUT_FLAVOUR_LEF = $(foreach flavour,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+LAYOUT_FLAVOUR_GDS = $(foreach flavour,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # content stamps of each stage's scripts and constraints
 STAMP_clock_tree := flow/clock_tree.tcl $(CORNER_LIBRARIES) $(CONSTRAINTS)
@@ -41,8 +45,8 @@ $(FINAL).gds: $(FINAL).def $(B)/stamps/gds.sha
 	/usr/bin/time -f %e -o $(B)/final/runtime_gds.txt $(PYTHON_EXE) flow/gds.py --def $(FINAL).def --top rebun_tlp \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LAYOUT_FLAVOUR_LEF) \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(LAYOUT_FLAVOUR_GDS) \
 	  --allow-empty '^fakeregfile_' --output $@ > $(B)/final/gds.log 2>&1 || (tail -20 $(B)/final/gds.log; false)
 
 picture-final: $(B)/picture/final.png
@@ -55,7 +59,8 @@ $(B)/picture/final.png: flow/picture_final.tcl $(FINAL).def
 clock-check: $(FINAL).odb $(FINAL).spef
 	mkdir -p $(B)/clock_check
 	for mode in func shift; do \
-	  CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_LAYOUT=$(FINAL).odb CLOCK_CHECK_SPEF=$(FINAL).spef MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_PORT_SPREAD_PS=$(MAX_PORT_SPREAD_PS) \
+	  sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(or $(LAYOUT_SDC),constraints/func.sdc); \
+	  CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_LAYOUT=$(FINAL).odb CLOCK_CHECK_SPEF=$(FINAL).spef MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_PORT_SPREAD_PS=$(MAX_PORT_SPREAD_PS) \
 	    $(call run_layout,scripts/check_clock_tree.tcl,$(B)/clock_check/$$mode.log) || exit 1; \
 	  grep -E "^(mode|func|shift|clock check|FAIL)" $(B)/clock_check/$$mode.log; \
 	done

@@ -16,6 +16,13 @@ $(SIM_CELL_MODELS): $(KIT_MODELS)
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
 
+# a layout with RVT cells beside LVT ones takes each model under both names
+SIM_CELL_MODELS_RVT := build/sim_cells/asap7_lvt_rvt.v
+$(SIM_CELL_MODELS_RVT): $(KIT_MODELS)
+	mkdir -p $(@D)
+	perl -0777 -ne 'print; @modules = /^module\b.*?^endmodule\b/msg;' \
+	  -e 'print map { s/_ASAP7_75t_R\b/_ASAP7_75t_L/gr . "\n" } @modules' $^ > $@
+
 # scan shift through every chain
 scan-sim: $(B)/place/placed.odb $(SIM_CELL_MODELS)
 	python3 scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(B)/scan/chains.txt --work $(B)/scan_sim \
