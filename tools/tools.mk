@@ -119,3 +119,9 @@ printf '%s\n' \
   "log_file: equiv.log" > $(1)/job.yaml
 cd $(1) && /usr/bin/time -f %e -o runtime.txt eqcheck --config job.yaml > result.txt 2>&1; status=$$?; tail -3 result.txt; exit $$status
 endef
+
+# the bench's workload on a netlist for the power estimate: file list, tops
+# the registers start from random values instead of X, as in the sign-off's two-state simulation, because a few
+# cells' models keep an X after reset that the real circuit resolves
+power_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) \
+  --two-state=random:1 --two-state-module rebun_tlp
