@@ -1,4 +1,4 @@
-REVISIONS ?= base eco fast compact compact_metal
+REVISIONS ?= base eco fast compact compact_metal stepping2
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 CORNER_NAME_SS := slow
@@ -11,15 +11,19 @@ LAYOUT_eco := build/eco/final/rebun_tlp
 LAYOUT_fast := build/fast/final/rebun_tlp
 LAYOUT_compact := build/compact/final/rebun_tlp
 LAYOUT_compact_metal := build/compact_metal/final/rebun_tlp
+LAYOUT_stepping2 := build/stepping2/final/rebun_tlp
 FUNCTIONAL_SDC_base := constraints/func.sdc
 FUNCTIONAL_SDC_eco := constraints/func_eco.sdc
 FUNCTIONAL_SDC_fast := constraints/func_fast.sdc
 FUNCTIONAL_SDC_compact := constraints/func.sdc
 FUNCTIONAL_SDC_compact_metal := constraints/func.sdc
+FUNCTIONAL_SDC_stepping2 := constraints/func_eco.sdc
 EXTRA_LIBRARIES_eco := eco/slvt_libraries.tcl
 EXTRA_LIBRARIES_fast := eco/slvt_libraries.tcl
+EXTRA_LIBRARIES_stepping2 := flow/rvt_libraries.tcl
 EXTRA_LEF_eco = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 EXTRA_LEF_fast = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+EXTRA_LEF_stepping2 = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # the modes: the constraints of each, the names of its Liberty views (rebun_tlp_SS.lib in func,
 # rebun_tlp_shift_SS.lib in shift) and the folder of its parent check below build/parent/REVISION
@@ -42,11 +46,13 @@ STAMP_views_eco := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_eco) constr
 STAMP_views_fast := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_fast) constraints/func_fast.sdc constraints/common.sdc
 STAMP_views_compact := $(STAMP_views_base)
 STAMP_views_compact_metal := $(STAMP_views_base)
+STAMP_views_stepping2 := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_stepping2) constraints/func_eco.sdc constraints/common.sdc
 STAMP_views_base_shift := flow/views.tcl flow/corners.tcl $(SHIFT_SDC) constraints/common.sdc
 STAMP_views_eco_shift := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_eco) $(SHIFT_SDC) constraints/common.sdc
 STAMP_views_fast_shift := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_fast) $(SHIFT_SDC) constraints/common.sdc
 STAMP_views_compact_shift := $(STAMP_views_base_shift)
 STAMP_views_compact_metal_shift := $(STAMP_views_base_shift)
+STAMP_views_stepping2_shift := flow/views.tcl flow/corners.tcl $(EXTRA_LIBRARIES_stepping2) $(SHIFT_SDC) constraints/common.sdc
 PARENT_SOURCES := scripts/parent_check.tcl flow/corners.tcl tests/parent/rebun_tlp_parent.v tests/parent/common.sdc \
   constraints/common.sdc
 STAMP_parent_base := $(PARENT_SOURCES) constraints/func.sdc
@@ -54,11 +60,13 @@ STAMP_parent_eco := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_eco) constraints/func_ec
 STAMP_parent_fast := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_fast) constraints/func_fast.sdc
 STAMP_parent_compact := $(STAMP_parent_base)
 STAMP_parent_compact_metal := $(STAMP_parent_base)
+STAMP_parent_stepping2 := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_stepping2) constraints/func_eco.sdc
 STAMP_parent_base_shift := $(PARENT_SOURCES) $(SHIFT_SDC)
 STAMP_parent_eco_shift := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_eco) $(SHIFT_SDC)
 STAMP_parent_fast_shift := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_fast) $(SHIFT_SDC)
 STAMP_parent_compact_shift := $(STAMP_parent_base_shift)
 STAMP_parent_compact_metal_shift := $(STAMP_parent_base_shift)
+STAMP_parent_stepping2_shift := $(PARENT_SOURCES) $(EXTRA_LIBRARIES_stepping2) $(SHIFT_SDC)
 
 .PHONY: views handoff parent-check
 
