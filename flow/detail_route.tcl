@@ -6,7 +6,14 @@ source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7*}
 
 # fill goes in ahead of the route, so that the router checks the decap cells against the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# with other flavours beside LVT, each gap takes fill of the implant beside it
+set fill_cells {}
+foreach suffix [concat L [lmap flavour [layout_setting flavours {}] {dict get {RVT R SLVT SL} $flavour}]] {
+  foreach name {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$suffix
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 set corners {slow typical fast}
 source flow/corners.tcl
-read_db $build/route/routed.odb
+# a layout may close its last violations by a scripted stage between the route and this one
+read_db $build/[layout_setting finish_from route/routed.odb]
 set ::clock_tree_built 1
 read_sdc [layout_setting functional_sdc constraints/func.sdc]
 source $platform/setRC.tcl
@@ -10,7 +11,13 @@ source $platform/setRC.tcl
 file mkdir $build/final
 write_db $build/final/rebun_tlp.odb
 write_def $build/final/rebun_tlp.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} $build/final/rebun_tlp.v
+set physical {TAPCELL_ASAP7_75t_L}
+foreach suffix [concat L [lmap flavour [layout_setting flavours {}] {dict get {RVT R SLVT SL} $flavour}]] {
+  foreach name {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend physical ${name}_ASAP7_75t_$suffix
+  }
+}
+write_verilog -remove_cells $physical $build/final/rebun_tlp.v
 
 # checks of the routed layout
 check_placement -verbose

@@ -2,6 +2,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
+if {[info exists ::env(PICTURE_LEF)]} {
+  foreach lef $::env(PICTURE_LEF) {
+    read_lef $lef
+  }
+}
 set layout build/place/placed.def
 set picture build/picture/placed.png
 if {[info exists ::env(PICTURE_DEF)]} {

@@ -33,8 +33,9 @@ $(B)/route/routed.odb: $(B)/route/global.odb $(B)/stamps/detail_route.sha
 	$(call run_layout,flow/detail_route.tcl,$(B)/route/detail_route.log)
 
 # database, DEF, netlist, parasitics and timing of the routed layout
+FINISH_FROM ?= route/routed.odb
 final: $(FINAL).odb
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(B)/route/routed.odb $(B)/stamps/finish.sha
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(B)/$(FINISH_FROM) $(B)/stamps/finish.sha
 	mkdir -p $(B)/final
 	$(call run_layout,flow/finish.tcl,$(B)/final/finish.log)
 	@test ! -s $(B)/final/drc.rpt || (echo "final: the router's checker left markers in $(B)/final/drc.rpt"; false)
@@ -52,7 +53,8 @@ $(FINAL).gds: $(FINAL).def $(B)/stamps/gds.sha
 picture-final: $(B)/picture/final.png
 $(B)/picture/final.png: flow/picture_final.tcl $(FINAL).def
 	mkdir -p $(B)/picture
-	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl \
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_LEF='$(LAYOUT_FLAVOUR_LEF)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture_final.tcl \
 	  > $(B)/picture/picture_final.log 2>&1 || (tail -20 $(B)/picture/picture_final.log; false)
 
 # insertion delay, skew and port registers of clk_core at every corner and mode; the limits can be given on the command line

@@ -343,7 +343,8 @@ def main():
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = arguments.lef or [os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"), os.path.join(lef_dir, BANK + ".lef")]
+    lefs = arguments.lef or [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")] + \
+        [os.path.join(lef_dir, BANK + ".lef")]
     sizes = read_lef_sizes(lefs)
     design = read_def(arguments.def_file)
     report = Report()

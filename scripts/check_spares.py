@@ -63,8 +63,8 @@ def main():
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = arguments.lef or [os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
-                             os.path.join(lef_dir, "fakeregfile_128x64.lef")]
+    lefs = arguments.lef or [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
+    lefs = lefs if arguments.lef else lefs + [os.path.join(lef_dir, "fakeregfile_128x64.lef")]
     pins = read_lef_pins(lefs)
     design = read_def(arguments.def_file)
     report = Report()
