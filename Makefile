@@ -91,7 +91,8 @@ $(B)/timing/func_1000/summary.rpt: flow/timing.tcl $(B)/place/placed.odb $(LIBRA
 picture: $(B)/picture/placed.png
 $(B)/picture/placed.png: flow/picture.tcl $(B)/place/placed.odb
 	mkdir -p $(B)/picture
-	PICTURE_DEF=$(B)/place/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	PICTURE_DEF=$(B)/place/placed.def PICTURE_PNG=$@ PICTURE_LEF='$(LAYOUT_FLAVOUR_LEF)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl \
 	  > $(B)/picture/picture.log 2>&1 || (tail -20 $(B)/picture/picture.log; false)
 
 # equivalence of the placed netlist with the RTL
@@ -149,7 +150,7 @@ signoff-function-rev2: build/rtl_rev2/patched
 .PHONY: doc-images
 doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_final.png build/picture/fast_final.png \
   build/compact/picture/placed.png build/compact/picture/final.png build/compact_metal/picture/final.png \
-  build/compact_metal/picture/patch.png
+  build/compact_metal/picture/patch.png build/stepping2/picture/final.png
 	mkdir -p doc/images
 	convert build/picture/placed.png -resize 700x -colors 64 PNG8:doc/images/placed.png
 	convert build/picture/final.png -resize 700x -colors 64 PNG8:doc/images/final.png
@@ -159,18 +160,20 @@ doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_f
 	convert build/compact/picture/final.png -resize 700x -colors 64 PNG8:doc/images/compact_final.png
 	convert build/compact_metal/picture/final.png -resize 700x -colors 64 PNG8:doc/images/compact_metal_final.png
 	convert build/compact_metal/picture/patch.png -resize 900x -colors 64 PNG8:doc/images/compact_metal_patch.png
+	convert build/stepping2/picture/final.png -resize 700x -colors 64 PNG8:doc/images/stepping2_final.png
 
-# sign-off of the three revisions, the compact derivative and its metal revision
-# the base, the 1.0 GHz and the 1.05 GHz revisions, the derivative and its metal revision are built to GDS, then each
-# gets the whole sign-off and the own checks, the hand-off views of all five are timed in a parent against flat timing
-# in both modes, and the mutant survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release to the five runs.
-.PHONY: signoff signoff-run signoff-run-eco signoff-run-fast signoff-run-compact signoff-run-compact-metal
+# sign-off of the six layouts
+# the base, the 1.0 GHz and the 1.05 GHz revisions, the derivative, its metal revision and the second stepping are built
+# to GDS, then each gets the whole sign-off and the own checks, the hand-off views of all six are timed in a parent
+# against flat timing in both modes, and the mutant survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release
+# to the six runs.
+.PHONY: signoff signoff-run signoff-run-eco signoff-run-fast signoff-run-compact signoff-run-compact-metal signoff-run-stepping2
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds compact-gds \
-  metal-gds
+  metal-gds stepping2-gds
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final \
 	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks signoff-run-compact compact-own-checks \
-	  signoff-run-compact-metal metal-own-checks parent-check formal-survivors
+	  signoff-run-compact-metal metal-own-checks signoff-run-stepping2 stepping2-own-checks parent-check formal-survivors
 
 signoff-run:
 	signoff run signoff/rebun_tlp.toml $(SIGNOFF_FLAGS) --out build/signoff
@@ -186,3 +189,6 @@ signoff-run-compact:
 
 signoff-run-compact-metal:
 	signoff run signoff/rebun_tlp_compact_metal.toml $(SIGNOFF_FLAGS) --out build/signoff_compact_metal
+
+signoff-run-stepping2:
+	signoff run signoff/rebun_tlp_stepping2.toml $(SIGNOFF_FLAGS) --out build/signoff_stepping2

@@ -19,3 +19,7 @@ dict set layout_settings flavours {RVT}
 dict set layout_settings tree_setup_margin 30
 dict set layout_settings route_setup_margin 20
 dict set layout_settings recover_power 100
+
+# finishing
+# a scripted stage mends what is left under the margins on the routed database before the outputs are written
+dict set layout_settings finish_from close/closed.odb

@@ -147,4 +147,4 @@ parent-check-$(1): $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS)
 	exit $$$$status
 endef
 
-$(foreach revision,base eco fast compact compact_metal,$(eval $(call revision_rules,$(revision))))
+$(foreach revision,base eco fast compact compact_metal stepping2,$(eval $(call revision_rules,$(revision))))

@@ -4,7 +4,7 @@ STEPPING_SETTINGS := flow/stepping2.tcl
 STEPPING_CONFIG := signoff/rebun_tlp_stepping2.toml
 STEPPING_NETLIST := build/synth_stepping2/rebun_tlp.v
 stepping_make = $(MAKE) --no-print-directory B=$(STEPPING) LAYOUT_SETTINGS=$(STEPPING_SETTINGS) \
-  LAYOUT_NETLIST=$(STEPPING_NETLIST) LAYOUT_SDC=constraints/func_eco.sdc LAYOUT_FLAVOURS=R \
+  LAYOUT_NETLIST=$(STEPPING_NETLIST) LAYOUT_SDC=constraints/func_eco.sdc LAYOUT_FLAVOURS=R FINISH_FROM=close/closed.odb \
   SIGNOFF_CONFIG=$(STEPPING_CONFIG) SIGNOFF_OUT=build/signoff_stepping2
 
 # the measurement: the derivative's flow and settings, unchanged, at 1000 ps on revision 2
@@ -31,6 +31,17 @@ stepping2-place: $(STEPPING_NETLIST)
 
 stepping2-route: $(STEPPING_NETLIST)
 	$(stepping_make) $(STEPPING)/route/global.odb
+
+# the last violations, closed by a scripted stage on the routed database
+STAMP_close = eco/close.tcl eco/close_extract.tcl flow/corners.tcl $(STEPPING_SETTINGS) flow/compact.tcl \
+  constraints/func_eco.sdc constraints/common.sdc
+$(STEPPING)/close/closed.odb: $(STEPPING)/route/routed.odb build/stamps/close.sha
+	mkdir -p $(STEPPING)/close
+	LAYOUT_BUILD=$(STEPPING) LAYOUT_SETTINGS=$(STEPPING_SETTINGS) \
+	  $(call run_layout,eco/close_extract.tcl,$(STEPPING)/close/extract.log)
+	LAYOUT_BUILD=$(STEPPING) LAYOUT_SETTINGS=$(STEPPING_SETTINGS) \
+	  $(call run_layout,eco/close.tcl,$(STEPPING)/close/close.log)
+	grep "^close:" $(STEPPING)/close/close.log
 
 stepping2-final: $(STEPPING_NETLIST)
 	$(stepping_make) final
@@ -95,3 +106,18 @@ stepping2-leakage:
 	    $(call run_layout,scripts/power/leakage_corners.tcl,build/power/leakage/stepping2_$$corner.log) || exit 1; \
 	done
 	cat build/power/leakage/*.tsv | awk 'NR == 1 || $$1 != "corner"'
+
+# workload power by group on global routes: the derivative at 960 MHz, the measurement and the stepping at 1.0 GHz
+.PHONY: stepping2-power compact-power stepping2-measure-power
+compact-power:
+	$(MAKE) --no-print-directory power-estimate POWER_LAYOUT=$(COMPACT)/route/global.odb POWER_OUT=build/power/compact_global
+
+stepping2-measure-power:
+	$(MAKE) --no-print-directory power-estimate POWER_LAYOUT=$(STEPPING_MEASURE)/route/global.odb \
+	  POWER_SDC=constraints/func_eco.sdc POWER_PERIOD=1.0 POWER_DEFINES=REBUN_TLP_REVISION_2 \
+	  POWER_OUT=build/power/measure_global
+
+stepping2-power:
+	$(MAKE) --no-print-directory power-estimate POWER_LAYOUT=$(STEPPING)/route/global.odb \
+	  POWER_SDC=constraints/func_eco.sdc POWER_PERIOD=1.0 POWER_DEFINES=REBUN_TLP_REVISION_2 \
+	  POWER_OUT=build/power/stepping2_global
