@@ -21,15 +21,11 @@ power-estimate: $(POWER_CELL_MODELS) $(POWER_ACTIVITY_TOOL)
 	printf '%s\n' $(addprefix +define+,$(POWER_DEFINES)) $(abspath $(SIM_MACRO_MODELS) $(POWER_CELL_MODELS) \
 	  $(POWER_OUT)/netlist.v tb/tlp_model.sv tb/bench_random.sv tb/rebun_tlp_tb.sv tests/power/power_window.sv) \
 	  > $(POWER_OUT)/files.f
-	cd $(POWER_OUT) && $(call power_sim,files.f,rebun_tlp_tb) +test=workload +period_ns=$(POWER_PERIOD) \
-	  > window.log 2>&1 || (tail -20 window.log; false)
-	grep -q "^BENCH PASS" $(POWER_OUT)/window.log
 	cd $(POWER_OUT) && $(call power_sim,files.f,rebun_tlp_tb --top power_window) +test=workload \
-	  +period_ns=$(POWER_PERIOD) +power_vcd=window.vcd \
-	  +power_start_ns=$$(awk '/^FIGURE workload_start_ns/ {print $$3}' window.log) \
-	  +power_end_ns=$$(awk '/^FIGURE workload_end_ns/ {print $$3}' window.log) > workload.log 2>&1 || (tail -20 workload.log; false)
+	  +period_ns=$(POWER_PERIOD) +power_vcd=window.vcd > workload.log 2>&1 || (tail -20 workload.log; false)
 	grep -q "^BENCH PASS" $(POWER_OUT)/workload.log
-	$(POWER_ACTIVITY_TOOL) $(POWER_OUT)/window.vcd rebun_tlp_tb.dut $(POWER_OUT)/activity.txt
+	$(POWER_ACTIVITY_TOOL) $(POWER_OUT)/window.vcd rebun_tlp_tb.dut $(POWER_OUT)/activity.txt \
+	  $$(awk '/^FIGURE workload_(start|end)_ns/ {printf "%d ", $$3 * 1000 + 0.5}' $(POWER_OUT)/workload.log)
 	rm -f $(POWER_OUT)/window.vcd
 	POWER_LAYOUT=$(POWER_LAYOUT) POWER_PARASITICS=$(POWER_PARASITICS) POWER_SDC=$(POWER_SDC) \
 	  POWER_ACTIVITY=$(POWER_OUT)/activity.txt POWER_OUT=$(POWER_OUT) \

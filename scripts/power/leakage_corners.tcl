@@ -35,10 +35,11 @@ set counts {LVT 0 RVT 0 SLVT 0 SRAM 0 other 0}
 set unread 0
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
+  if {[regexp {^(FILLER|TAPCELL)} $cell]} {
+    continue
+  }
   if {[get_property $inst liberty_cell] eq ""} {
-    if {![regexp {^(FILLER|TAPCELL)} $cell]} {
-      incr unread
-    }
+    incr unread
     continue
   }
   set leakage [lindex [sta::instance_power $inst $scene] 2]

@@ -22,10 +22,13 @@ struct Var {
 };
 
 int main(int argc, char **argv) {
-  if (argc != 4) {
-    std::fprintf(stderr, "usage: vcd_activity VCD SCOPE OUTPUT\n");
+  if (argc != 4 && argc != 6) {
+    std::fprintf(stderr, "usage: vcd_activity VCD SCOPE OUTPUT [FROM_PS TO_PS]\n");
     return 2;
   }
+  // the window, where one is given; otherwise the whole dump
+  const long long from = argc == 6 ? std::atoll(argv[4]) : -1;
+  const long long to = argc == 6 ? std::atoll(argv[5]) : -1;
   std::ifstream in(argv[1]);
   if (!in) {
     std::fprintf(stderr, "vcd_activity: cannot read %s\n", argv[1]);
@@ -97,6 +100,14 @@ int main(int argc, char **argv) {
 
   // value changes
   long long now = 0, start = -1;
+  auto open_window = [&](long long time) {
+    start = time;
+    for (Bit &state : table) {
+      state.high = 0;
+      state.toggles = 0;
+      state.since = time;
+    }
+  };
   auto change = [&](const std::vector<int> &bits, const char *value, size_t length) {
     size_t width = bits.size();
     for (size_t i = 0; i < width; ++i) {
@@ -120,8 +131,13 @@ int main(int argc, char **argv) {
     if (line.empty()) continue;
     char head = line[0];
     if (head == '#') {
-      now = std::atoll(line.c_str() + 1);
-      if (start < 0) start = now;
+      long long time = std::atoll(line.c_str() + 1);
+      if (to >= 0 && time > to) {
+        now = to;
+        break;
+      }
+      if (start < 0 && time >= from) open_window(from >= 0 ? from : time);
+      now = time;
     } else if (head == '0' || head == '1' || head == 'x' || head == 'z' || head == 'X' || head == 'Z') {
       auto found = code_index.find(line.substr(1));
       if (found != code_index.end()) change(code_bits[found->second], line.c_str(), 1);
