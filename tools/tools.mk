@@ -3,6 +3,8 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RVT_SLOW_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
+  SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz)
 SLOW_LIBS := \
   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -97,7 +99,8 @@ done > $(1)/tap_buffers.txt
 cat $(1)/tap_buffers.txt
 endef
 
-# equivalence of two netlists register by register, the registers paired by name: folder, reference, netlist
+# equivalence of two netlists register by register, the registers paired by name: folder, reference, netlist, and the
+# Liberty files of other threshold flavours that the netlist holds
 # glitches are not looked for (control_rule off), since the routed netlist has hold buffers on clock-gate enables
 # that the synthesized one lacks
 define paired_equivalence
@@ -108,7 +111,7 @@ printf '%s\n' \
   "input_paths: [in/reference.v, in/netlist.v]" \
   "verilog_design1_top: rebun_tlp" \
   "verilog_design2_top: rebun_tlp" \
-  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib))]" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(4) $(LIB_DIR)/fakeregfile_128x64.lib))]" \
   "registers: paired" \
   "clock: [clk_core, clk_reg]" \
   "constants: {scan_enable: 0}" \
