@@ -89,7 +89,7 @@ stepping2-four-state: $(SIM_CELL_MODELS_RVT)
 
 # the routed netlist against the stepping's synthesis, register by register, and that synthesis against revision 2's RTL
 stepping2-equiv:
-	$(call paired_equivalence,$(realpath build)/stepping2/equiv_final,$(STEPPING_NETLIST),$(STEPPING_FINAL).v)
+	$(call paired_equivalence,$(realpath build)/stepping2/equiv_final,$(STEPPING_NETLIST),$(STEPPING_FINAL).v,$(RVT_SLOW_LIBS))
 
 stepping2-equiv-rtl:
 	$(call run_equivalence,$(realpath build)/stepping2/equiv_rtl,$(STEPPING_NETLIST),$(REVISION_2_RTL),build/synth_stepping2/stages)
