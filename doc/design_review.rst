@@ -1,7 +1,7 @@
 Rebun-TLP design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. Rows R01 to R13 are their findings, R14 to R18 are cases filed against the specification, and R19 onwards were found while the reference model was written against the interface specification. Rows R36 to R47 come from the same kind of review of the plan's section Compact derivative, made by a reader who had not worked on the derivative, and rows R48 to R58 from a review of revision 2 of the register file and the plan's section Metal revision, made by a reader who had worked on neither, with the requirements, the interface specification and the plan. Every fix below is in the Rebun-TLP implementation plan or the Rebun-TLP interface specification.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. Rows R01 to R13 are their findings, R14 to R18 are cases filed against the specification, and R19 onwards were found while the reference model was written against the interface specification. Rows R36 to R47 come from the same kind of review of the plan's section Compact derivative, made by a reader who had not worked on the derivative, rows R48 to R58 from a review of revision 2 of the register file and the plan's section Metal revision, made by a reader who had worked on neither, with the requirements, the interface specification and the plan, and rows R59 to R71 from the same kind of review of the plan's section Second stepping, with the trial layouts of record r013 to check numbers against. Every fix below is in the Rebun-TLP implementation plan or the Rebun-TLP interface specification.
 
 Bench runs are named as in the testbench, model checks as printed by ``model/check_model.py``.
 
@@ -303,4 +303,69 @@ Bench runs are named as in the testbench, model checks as printed by ``model/che
      - The plan said the patch reads 24 GEOMETRY flops (it reads 14 and a compare net), the Registers paragraph could be read as saying that any refused access sets write_rejected, Where requests meet had no revision 2 rows, and the round's congestion report repeats the derivative's old markers. Nothing but ID[15:8] marks the revision in the layout.
      - low
      - Corrected in the plan and the specification. The congestion report and the lack of a layout mark are left as they are.
+     - 
+   * - R59
+     - The clock-gate move took each load's lower-left corner as its place, so the 16 SRAM read and write gates, each with the macro as its one load, went 35 to 45 um onto the macro's corner and ended 32.8 to 42.3 um from the clock pins (1.8 to 9.8 um in the derivative). Gate to clock pin rose from 48 to 51 ps to 52 to 61 ps at SS, and the SRAM hold at FF fell to +5.3 ps at sign-off.
+     - medium
+     - The move takes the centre of the loads' clock pins, leaves gates that clock an SRAM where the placer put them, and fails if legalization leaves a moved gate farther from its loads than before. 174 gates moved, at most 7.0 um from their loads' centre after legalization.
+     - ``flow/detail_place.tcl`` log line, sign-off hold at FF (record r013)
+   * - R60
+     - The power budget summed to 55.36 mW against a line of 55.38 mW, a reserve of 0.02 mW, while the 2.02 mW offset between estimate and sign-off was taken on one all-LVT layout. The table's title said global routes, but the estimate's wires come from placement.
+     - medium
+     - The plan keeps a reserve of 0.3 mW (line 55.1 mW), gives the trials' figures in record r013 and names the wire estimate. Sign-off read 56.96 mW where the estimate on global routes gave 54.95 mW, an offset of 2.01 mW on the RVT layout.
+     - sign-off power (record r013)
+   * - R61
+     - The stepping re-synthesizes, rebuilds the tree and has no [frozen] table, while the requirements' ECO and freeze rules bind the 1.0 GHz bin, and the layout scripts shared with the frozen base changed.
+     - medium
+     - The plan states that the stepping is a new base-layer deliverable outside the ECO rules and that the released 1.0 GHz revision stays the first stepping's. Every new setting defaults to the released behaviour, and the released layouts rebuild byte for byte.
+     - the clean-checkout record run and the rebuild comparison (record r013)
+   * - R62
+     - The closing stage was one sentence: no order, no margins, no re-check of hold. An LVT scan flop's clock-to-output at FF is 8 to 10 ps shorter than its RVT twin's, so swapping a launch flop back to LVT could take an SRAM pin at 9.5 ps under 5 ps.
+     - medium
+     - The plan's section Closing stage gives the order, the aims (setup 3 ps, hold 8 ps at SRAM pins and 7 ps elsewhere at FF) and keeps RVT any cell on a hold path with less than 18 ps. The stage was seen to swap 49 cells and add a delay cell, routed clean, with its aims raised.
+     - ``eco/close.tcl`` in the stepping's build and the raised-aim trial (record r013)
+   * - R63
+     - The margins fell from 60 and 50 ps to 30 and 20 ps with no derivation, the binding path groups were not named, and power recovery spends the stall loop's slack (49.9 to 28.5 ps on global routes).
+     - medium
+     - The plan's section Margins and binding paths derives the margins from the derivative's change from global routes to sign-off and names the groups. The loop's slack is left to recovery and the plan says that a change that lengthens it must take slack back.
+     - sign-off setup at SS (record r013)
+   * - R64
+     - The interface specification gave 1.0 GHz only to the ECO revision and revision 2 only to the metal revision.
+     - medium
+     - Both places name the second stepping.
+     - bench run regport under ``design_stepping2.json`` (ID check of revision 2)
+   * - R65
+     - The plan put RVT's saving at 2 to 5% a transition, while the TT tables give 5 to 11% for logic cells, 7 to 13% for plain buffers, 12 to 13% for clock gates and 5.4 to 7.7% at a flop's clock pin, and the flops' 3% lower clock-pin capacitance went unclaimed.
+     - low
+     - Figures corrected in the plan. RVT clock gates were left out to hold the insertion delay.
+     - 
+   * - R66
+     - A slower clock edge raises each clock cell's energy a transition (4 to 6% for BUFx12f, 7 to 8% through a clock gate, 2.3% at an LVT flop's clock pin), which the plan's "fewer buffers" hid. BUFx12f internal power per buffer rose 6.7% in trial a2.
+     - low
+     - The plan says so. The trial's 14% fewer buffers more than repaid it.
+     - power estimates of the trials (record r013)
+   * - R67
+     - The measurement folder held a placement in the base's outline from a later make call without the settings, beside the clock tree and routes of the measurement.
+     - low
+     - The folder was rebuilt by ``make stepping2-measure``, whose global routes came out byte-identical to the first run's.
+     - record r013
+   * - R68
+     - Spares are legalized with the other cells, so after the gate moves 732 of 810 spare cells lay up to 2.2 um from the derivative's places.
+     - low
+     - The plan says that the clusters sit at the derivative's grid points and are legalized with the other cells. The spare check holds their reach.
+     - ``make stepping2-spare-check``
+   * - R69
+     - The plan said 34.7 mW of logic and clock power, which includes the SRAMs' 1.03 mW of leakage.
+     - low
+     - Corrected to 33.7 mW.
+     - 
+   * - R70
+     - The drop was not derived for 1.0 GHz, and the configuration's feed points say that they come from the final DEF, which was the derivative's.
+     - low
+     - The plan derives about 1.58% on VSS and 1.55% on VDD, and the feed points generated from the stepping's DEF equal the derivative's.
+     - sign-off ir (record r013)
+   * - R71
+     - 95 RVT plain buffers remain in the hold group, from the hold step inside setup repair, and every repair log chases a -1.8 ns path from ``scan_enable`` to ``scan_out[11]`` that comes from the 1 ns bound on crossings against a 2 ns output delay, as in the derivative.
+     - low
+     - Left as they are: 0.03 mW, and the path is not timed by sign-off's modes.
      - 

@@ -1,12 +1,12 @@
 Rebun-TLP integration notes
 ===========================
 
-Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in three revisions of one layout and a compact derivative. The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. The compact derivative implements the base's netlist at the base's clock in a die a fifth smaller, with spare cells, and has its own pins, abstract and views (section Compact derivative). All four passed the whole sign-off (records r007, r009 and r011).
+Rebun-TLP is delivered as one hard macro, ``rebun_tlp``, in ASAP7. The chip places four copies, one per host ingest stream, each between the stream preprocessor on its west side and the matrix-unit operand buffer on its east side. The port behaviour is given in the Rebun-TLP interface specification and the internal design in the Rebun-TLP implementation plan. The block is released in six layouts (section Layouts and make targets). The base runs ``clk_core`` at 1041.6 ps (960 MHz), and its layout is frozen. The 1.0 GHz revision runs it at 1000 ps and differs from the base layout in six cells. The 1.05 GHz revision runs it at 952.4 ps and differs from the base layout in 297 cells, the 1.0 GHz revision's six included. The compact derivative implements the base's netlist at the base's clock in a die a fifth smaller, with spare cells, and has its own pins, abstract and views (section Compact derivative). Its metal revision carries revision 2 of the register file in the derivative's base layers (section Metal revision), and the second stepping carries revision 2 in its logic at 1.0 GHz in the derivative's outline (section Second stepping).
 
 Layouts and make targets
 ------------------------
 
-Release 1.3 holds five layouts of ``rebun_tlp``. The base and its 1.0 GHz and 1.05 GHz revisions are one layout at three clock periods. The compact derivative and its metal revision share a smaller outline. Each layout has its own sign-off configuration, build folder and hand-off folder.
+Six layouts of ``rebun_tlp`` are built. The base and its 1.0 GHz and 1.05 GHz revisions are one layout at three clock periods. The compact derivative, its metal revision and the second stepping share a smaller outline. Each layout has its own sign-off configuration, build folder and hand-off folder.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +47,16 @@ Release 1.3 holds five layouts of ``rebun_tlp``. The base and its 1.0 GHz and 1.
      - ``signoff/rebun_tlp_compact_metal.toml``
      - ``build/compact_metal``
      - ``build/handoff/compact_metal``
+   * - second stepping
+     - 1000 ps
+     - revision 2
+     - ``signoff/rebun_tlp_stepping2.toml``
+     - ``build/stepping2``
+     - ``build/handoff/stepping2``
 
 The base is built from the RTL through synthesis, placement and routing, and its layout is frozen. The 1.0 GHz revision is a timing ECO of the frozen base that swaps six of its cells to SLVT. The 1.05 GHz revision starts from the 1.0 GHz layout, swaps 282 more cells to SLVT and adds nine hold cells. The compact derivative implements the base's synthesized netlist at the base's clock in a die of 19,997.2 um\ :sup:`2` instead of 24,760 um\ :sup:`2`, and carries 702 spare cells for metal-only changes. These four layouts carry revision 1 of the register file. Sections Revisions and Compact derivative give their particulars.
 
-The metal revision carries revision 2, which refuses an enable write while ``GEOMETRY`` holds a width or a height of zero and reads 2 in ``ID[15:8]`` (the Rebun-TLP interface specification, section Revisions). It is made on the derivative's routed database by 22 of its spare cells, with no cell added, removed, moved or resized, and it changes twelve masks, V1 to M7 (section Metal revision). Revision 2 is a patch in ``eco/`` that is applied to a copy of the RTL in ``build/rtl_rev2``, so ``rtl/`` is the same as in release 1.2.
+The metal revision carries revision 2, which refuses an enable write while ``GEOMETRY`` holds a width or a height of zero and reads 2 in ``ID[15:8]`` (the Rebun-TLP interface specification, section Revisions). It is made on the derivative's routed database by 22 of its spare cells, with no cell added, removed, moved or resized, and it changes twelve masks, V1 to M7 (section Metal revision). Revision 2 is a patch in ``eco/`` that is applied to a copy of the RTL in ``build/rtl_rev2``, so ``rtl/`` is the same as in release 1.2. The second stepping is revision 2 synthesized for 1000 ps and laid out in the derivative's outline with RVT cells beside LVT ones, for the chip's next set of base layers (section Second stepping).
 
 .. image:: images/compact_metal_patch.png
    :width: 480
@@ -98,6 +104,15 @@ Each layout is built by its own targets.
    * - metal revision
      - ``make metal-own-checks``
      - the metal revision's own checks
+   * - second stepping
+     - ``make stepping2-measure stepping2-measure-power compact-power``
+     - the derivative's flow at 1000 ps on revision 2 to global routes, and the power of it and of the derivative by group
+   * - second stepping
+     - ``make synth-stepping2 stepping2-place stepping2-route stepping2-gds stepping2-picture stepping2-power``
+     - from revision 2's RTL to GDS through the closing stage, and the power on global routes by group
+   * - second stepping
+     - ``make stepping2-own-checks``
+     - the stepping's own checks, with the leakage of the derivative and the stepping at SS, TT and FF
 
 The targets that serve every layout are these.
 
@@ -107,7 +122,9 @@ The targets that serve every layout are these.
    * - Target
      - Work
    * - ``make signoff``
-     - builds all five layouts to GDS and signs each off, as described below
+     - builds all six layouts to GDS and signs each off, as described below
+   * - ``make power-estimate``
+     - the workload power at TT by group of any stage's database (``POWER_LAYOUT``, ``POWER_SDC``, ``POWER_PERIOD``, ``POWER_DEFINES``, ``POWER_OUT``)
    * - ``make handoff``
      - collects each layout's hand-off views (GDS, database, DEF, netlist, SPEF per corner, LEF, Liberty for SS, TT and FF in the functional and the shift mode, and the SDC by mode) in its hand-off folder
    * - ``make parent-check``
@@ -125,7 +142,7 @@ The targets that serve every layout are these.
    * - ``make formal-survivors``
      - reruns the proofs of the mutant survivors
 
-``make signoff`` builds the five layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, and the scan shift and four-state runs on the routed netlist. The other own checks depend on the layout.
+``make signoff`` builds the six layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, and the scan shift and four-state runs on the routed netlist. The other own checks depend on the layout.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +155,10 @@ The targets that serve every layout are these.
      - the floorplan check against the derivative's own outline target, and the spare-cell check
    * - metal revision
      - the spare check against the round's list, the masks and nets that differ from the derivative, and equivalence with revision 2's RTL and with its synthesis
+   * - second stepping
+     - the floorplan and spare checks of the derivative, equivalence of the routed netlist with the stepping's synthesis and of that synthesis with revision 2's RTL, and the leakage at SS, TT and FF
 
-After the five sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the five sign-off runs. The metal revision's run takes about 38 minutes, most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout took 126 minutes on 15 cores.
+After the six sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the six sign-off runs. The metal revision's run takes about 38 minutes, most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout took 126 minutes on 15 cores.
 
 Release 1.3 was signed off from a clean checkout of commit 071f9be beside the locked limits (record r012). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all five layouts, and the own checks, the parent check of every layout in both modes and the survivors' proofs passed. ``signoff run --release`` then gave SIGNOFF PASS for each of the five with nothing open, and ``tb/pending`` lists nothing. The four layouts of release 1.2 rebuild with its DEF, netlist, database and SPEF byte for byte, and with GDS files that differ only in their dates. The figures of the targets table in ``README.rst`` come from the runs of commit 071f9be, and records r011 and r012 give the same figures for the four released layouts. The derivative's setup slack at 1000 ps is the exception, which ``make compact-probe-1000`` gave at commit 9a7889e.
 
@@ -148,7 +167,7 @@ The outline of the base was fixed from the first synthesis, which chose four des
 Deliverables
 ------------
 
-``make handoff-base``, ``make handoff-eco``, ``make handoff-fast`` and ``make handoff-compact`` collect the views of the base, the 1.0 GHz and the 1.05 GHz revision and the compact derivative in ``build/handoff/base``, ``eco``, ``fast`` and ``compact``, and ``make handoff`` makes all four. Each folder also holds ``SHA256SUMS`` of its files.
+``make handoff-NAME`` collects the views of one layout in ``build/handoff/NAME``, NAME being ``base``, ``eco`` (1.0 GHz), ``fast`` (1.05 GHz), ``compact``, ``compact_metal`` or ``stepping2``, and ``make handoff`` makes all six. Each folder also holds ``SHA256SUMS`` of its files.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +188,7 @@ Deliverables
      - timing views of the functional mode (libraries ``rebun_tlp_SS``, ``rebun_tlp_TT``, ``rebun_tlp_FF``), each written in a session with its corner alone, from the functional SDC without its driving cells
    * - ``rebun_tlp_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
      - timing views of scan shift (libraries ``rebun_tlp_shift_SS``, ``rebun_tlp_shift_TT``, ``rebun_tlp_shift_FF``), written in the same way from ``shift.sdc`` without its driving cells. All six views describe the same cell, ``rebun_tlp``.
-   * - ``func.sdc`` (base), ``func_eco.sdc`` (1.0 GHz) or ``func_fast.sdc`` (1.05 GHz), ``shift.sdc``, ``common.sdc``
+   * - ``func.sdc`` (base, compact derivative and metal revision), ``func_eco.sdc`` (1.0 GHz and second stepping) or ``func_fast.sdc`` (1.05 GHz), ``shift.sdc``, ``common.sdc``
      - the block's constraints by mode. ``common.sdc`` sources the sign-off tool's port-budget procedures, so it reads only where those are installed.
 
 The functional views describe the functional mode, with ``scan_enable`` held at 0, and have no arcs to ``scan_out``. The shift views describe scan shift at 100 MHz, with both clocks at 10 ns and ``scan_enable`` held at 1: they time ``scan_in`` to the first flop of each chain and the last flop of each chain to ``scan_out``, and the other ports as in the functional views. ``scan_enable`` itself is a constant in both and has no arc. A parent times scan shift with the shift views, its own shift constraints and the shift budgets of section Ports and budgets, and the functional mode with the functional views. Each view carries the block's insertion delay in every arc and its on-chip variation in the setup and hold arcs, but the clock-to-output arcs carry no derate. A parent must therefore apply the block's derates (5% early and late on cell and net delays) to delays and not to timing checks.
@@ -799,3 +818,124 @@ Figures
 
 The metal revision's figures come from sign-off's run and the own clock check of record r012.
 
+
+Second stepping
+---------------
+
+The second stepping is the block for the chip's next set of base layers: revision 2 of the register file, synthesized for 1000 ps and laid out in the compact derivative's outline with RVT cells beside LVT ones (the implementation plan, section Second stepping). It runs ``clk_core`` at 1000 ps with the 1.0 GHz constraints, and scan shift as the base does. Software sees revision 2 (section Metal revision, What software sees), and the ``ID`` word reads 0x52540204.
+
+What the parent sees
+~~~~~~~~~~~~~~~~~~~~
+
+The die, the pin positions and layers, the M7 straps and their feed points are the derivative's, so the parent places the stepping in the derivative's slot and grid unchanged. The abstract is the derivative's with two more obstructions over the whole die, on the RVT implant layers ``RVTN`` and ``RVTP``, beside those on ``LVTN`` and ``LVTP``. Its views are its own (``make handoff-stepping2``) and pass the parent check in both modes (record r013). The port budgets are the 1.0 GHz revision's, shares of the 1000 ps period. The GDS takes the kit's RVT cells as well as its LVT cells, and the chip's GDS merge must read both cell libraries.
+
+The clock arrives earlier and more evenly than in the derivative, because the format, plane and lane gates sit beside their registers and the lanes hang on one tap. The figures are from the project's clock check, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` at the registers
+     - Compact derivative
+     - Second stepping
+   * - insertion at SS, least, mean, most
+     - 258.7, 282.1, 298.7 ps
+     - 258.8, 273.9, 286.6 ps
+   * - insertion at TT, least, mean, most
+     - 196.4, 213.5, 227.0 ps
+     - 193.0, 206.2, 216.3 ps
+   * - insertion at FF, least, mean, most
+     - 161.4, 174.9, 186.9 ps
+     - 156.1, 168.4, 177.6 ps
+   * - skew at SS, TT, FF
+     - 40.0, 30.7, 25.6 ps
+     - 27.8, 23.3, 21.6 ps
+   * - port registers from the mean, at SS
+     - 15.8 ps
+     - 13.7 ps
+
+Threshold mix
+~~~~~~~~~~~~~
+
+Of 53,020 standard cells without fill and taps, 39,751 are RVT (75.0%) and 13,269 LVT (25.0%). None is SLVT. 9,444 of the 12,192 flops are RVT. The clock tree's buffers, the 542 clock gates (spares included) and the 702 spare cells are LVT.
+
+Power and leakage
+~~~~~~~~~~~~~~~~~
+
+In the workload at TT the stepping takes 56.56 mW at 1.0 GHz against the derivative's 57.41 mW at 960 MHz, within the goal of 57.4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload power at TT (sign-off)
+     - Compact derivative, 960 MHz
+     - Second stepping, 1.0 GHz
+   * - total
+     - 57.41 mW
+     - 56.56 mW
+   * - SRAMs, with the 0.3 mW setting each
+     - 24.20 mW
+     - 25.06 mW
+   * - clock network
+     - 9.22 mW
+     - 8.45 mW
+   * - registers
+     - 13.39 mW
+     - 13.52 mW
+   * - other logic
+     - 10.60 mW
+     - 9.53 mW
+   * - leakage
+     - 1.117 mW
+     - 1.069 mW
+
+The leakage of every cell at each corner comes from the project's own script (``make stepping2-leakage``, ``scripts/power/leakage_corners.tcl``), one corner a session. The register file has a typical view only, so its leakage (1,031.2 uW for the eight) is the same at every corner and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage
+     - Compact derivative, cells
+     - Second stepping, cells
+     - Compact derivative, with SRAMs
+     - Second stepping, with SRAMs
+   * - SS
+     - 779.1 uW
+     - 345.8 uW
+     - 1,810.3 uW
+     - 1,377.0 uW
+   * - TT
+     - 79.8 uW
+     - 33.2 uW
+     - 1,111.0 uW
+     - 1,064.4 uW
+   * - FF
+     - 43.2 uW
+     - 18.9 uW
+     - 1,074.4 uW
+     - 1,050.1 uW
+
+The static drop reads 1.58% on the worst rail (11.0 mV), against the derivative's 1.55%. Four copies take about 226 mW in the workload at 1.0 GHz, less than four copies of the derivative at 960 MHz.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative (960 MHz)
+     - Second stepping (1.0 GHz)
+   * - setup slack, func SS
+     - +74.1 ps
+     - +37.8 ps
+   * - hold slack, func FF, SS
+     - +11.9 ps, +31.5 ps
+     - +9.4 ps, +30.1 ps
+   * - cell area
+     - 10,025 um\ :sup:`2`
+     - 9,908 um\ :sup:`2`
+   * - signal wire
+     - 413.6 mm
+     - 407.6 mm
+
+The stepping's figures come from its whole sign-off at commit 0d21ccb, its own checks and its parent check (record r013), and the derivative's from record r011 and its clock check.

@@ -8,7 +8,7 @@ This page specifies what is seen at the ports and registers. The pipeline, memor
 Ports
 -----
 
-Every port is synchronous to the clock named in the table. ``clk_core`` runs at 960 MHz in the base release and at 1.0 GHz in the ECO revision. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``.
+Every port is synchronous to the clock named in the table. ``clk_core`` runs at 960 MHz in the base release and the compact derivative, at 1.0 GHz in the timing-ECO revision and the second stepping, and at 1.05 GHz in the second timing-ECO revision. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +419,7 @@ Revisions
      - the base at 960 MHz, its two timing revisions at 1.0 GHz and 1.05 GHz, and the compact derivative
    * - 2
      - 0x52540204
-     - the compact derivative's metal revision, changed in its metal and via layers only
+     - the compact derivative's metal revision, changed in its metal and via layers only, and the second stepping at 1.0 GHz, which carries it in its logic
 
 Where requests meet
 -------------------

@@ -573,3 +573,106 @@ Checks
 ~~~~~~
 
 Sign-off's frozen check keeps base layers, pins, outline and clock tree against the derivative's routed DEF, and reports the cells added, removed, resized and moved (all zero) and the nets rerouted. ``scripts/check_spares.py --used`` finds the spares in use from their connections and holds them to the round's list, holds every other spare tied with its output open, and prints the count left; a spare taken off its tie net and a spare left out of the list are faults that fail it. The base's own checks (clock tree, SLVT share, SRAM power, scan shift and four-state runs on the routed netlist), the masks and nets lists, and an own equivalence run of the routed netlist against revision 2's RTL run on the changed layout (``make metal-own-checks``), and views of both modes pass the parent check.
+
+Second stepping
+---------------
+
+The second stepping is the block of the chip's next set of base layers. It is built from synthesis on at 1.0 GHz, carries revision 2 of the register file in its logic and takes the compact derivative's outline, pins and supply straps, so the parent takes the derivative's abstract and grid unchanged. It is a new base-layer deliverable, not an ECO: the requirements' ECO rules (frozen logic and clock tree, a [frozen] table) bind the timing revisions of the released layouts, and the 1.0 GHz timing-ECO revision stays the released 1.0 GHz block of the first stepping. Revision 2 comes from the patched copy of the RTL (``make rtl-rev2``), synthesized with the frozen script against the 1.0 GHz constraints (``constraints/func_eco.sdc``: ``clk_core`` at 1000 ps with 31.25 ps of setup uncertainty, port budgets as shares of the period). The shift mode is the base's. The stepping has its own design file (``design_stepping2.json``), configuration (``signoff/rebun_tlp_stepping2.toml``), settings file (``flow/stepping2.tcl``), build folder (``build/stepping2``) and make targets (``mk/stepping2.mk``). Every limit of the specification holds as for the released layouts, the derivative's outline target replaces the 48% as for the derivative, and the configuration adds a goal of at most 57.4 mW on the workload power at TT, the derivative's 57.41 mW at 960 MHz (records r011 and r012). The workload, its window and the SRAM power setting are those of the other layouts, so every SRAM is still taken at 3 mW or more and the saving must come from the logic and the clock network.
+
+The layout scripts are shared with the released layouts. Every new setting defaults to their behaviour, and the released layouts must rebuild byte for byte at every commit that changes a script (record r013).
+
+What stays as in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline (178.038 x 112.32 um), the two rows of four banks and their channels, the pin positions, the M7 straps and the feed points, the twelve scan chains stitched by clock-gate group, the hold margins (14 ps past the uncertainty on global routes and 13 ps of hold uncertainty at the SRAM clock pins in that repair) and the trunk from the southwest corner are the derivative's. The 54 spare clusters sit at the derivative's grid points and are legalized with the other cells, so a cluster's cells may lie up to a few microns from their places in the derivative. The floorplan, clock, repair and finishing stages are the same scripts, and the stepping's settings file sources the derivative's and adds its own.
+
+Measurement
+~~~~~~~~~~~
+
+The derivative's flow and settings, unchanged, were run at 1000 ps on revision 2's netlist through the clock tree and global routing (``make stepping2-measure``, ``build/stepping2_measure``). Its power and the derivative's at 960 MHz were estimated on their global routes with the workload's own activity (``make compact-power stepping2-measure-power``, ``mk/power.mk``). The estimate runs the bench's workload on the stage's netlist in the simulator, counts every net's toggles in the workload window, and has the timer compute power at TT from them, with the wires of the global routes estimated from placement. It leaves out the SRAM power setting (0.3 mW on each of the eight SRAMs, 2.4 mW in all). On the derivative's routed layout with its extraction it reads 55.37 mW against sign-off's 55.01 mW for the same instances, and on the derivative's global routes 55.39 mW, so sign-off reads about 2.02 mW above the estimate on global routes, the setting included. This offset was taken on one all-LVT layout, so a stepping with RVT cells must hold a reserve of 0.3 mW against it, and the goal of 57.4 mW is an estimate of 55.1 mW or less on global routes. The groups are the SRAMs, the clock tree's buffers, the clock gates, the power that the tree's drivers spend charging register clock pins, the registers themselves (their internal power, clock pins included, and their outputs), the other logic, the hold buffers and the leakage of every cell.
+
+.. list-table:: Workload power at TT on global routes, estimate without the SRAM setting (mW, record r013)
+   :header-rows: 1
+
+   * - Group
+     - Derivative, 960 MHz
+     - Derivative's flow, 1.0 GHz, revision 2
+     - Budget of the stepping
+     - Source of the saving
+   * - SRAMs
+     - 20.76
+     - 21.63
+     - 21.63
+     - none, the SRAMs' power follows the clock
+   * - clock tree buffers
+     - 6.25
+     - 6.17
+     - 5.90
+     - fewer buffers, from the clock plan below
+   * - clock gates
+     - 1.62
+     - 1.74
+     - 1.70
+     - RVT-like savings are not taken, the gates stay LVT; less clock wire below moved gates
+   * - register clock pins
+     - 1.53
+     - 1.59
+     - 1.57
+     - the RVT flops' 3% lower clock-pin capacitance
+   * - registers
+     - 13.45
+     - 13.87
+     - 13.55
+     - RVT flops, whose clock pins take 5 to 8% less energy a transition at TT
+   * - other logic
+     - 10.14
+     - 9.69
+     - 9.20
+     - RVT cells (5 to 11% less energy a transition) and smaller cells where the slack allows
+   * - hold buffers
+     - 0.53
+     - 0.53
+     - 0.50
+     - none, the repair keeps to delay cells
+   * - leakage
+     - 1.12
+     - 1.12
+     - 1.07
+     - RVT cells; 1.03 mW is the SRAMs'
+   * - total
+     - 55.39
+     - 56.34
+     - 55.12
+     -
+
+At 1.0 GHz the derivative's flow takes 0.95 mW more than the derivative at 960 MHz, 0.87 mW of it in the SRAMs, whose power follows the clock. The saving of about 1.2 mW must therefore come from the logic and the clock network, where the derivative's own flow at 1.0 GHz spends 33.7 mW without the SRAMs' leakage.
+
+Threshold-voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT, as for every released layout, because the frozen script is kept and the derivative's flow at 1000 ps held only about 22 ps of setup slack on global routes. The layout stages read the RVT libraries and LEF beside the LVT ones. After each setup repair, the slack left beyond the repair's margin is given to power, by smaller cells and by RVT twins (``repair_timing -recover_power``). At TT an RVT cell of the kit takes 5 to 11% less internal energy a transition than its LVT twin (7 to 13% for the plain buffers, 5.4% at a scan flop's clock pin at 31 ps of slew and 7.7% at 46 ps) and leaks about a tenth as much. At TT the cells' leakage is only 0.09 mW of the 1.12 mW, so the saving at TT comes from the internal energy, and the leakage saving shows at SS, where LVT cells leak 8.5 to 10.4 times as much as at TT. Hold repair keeps to the kit's delay cells, LVT and RVT, because RVT plain buffers, which it otherwise takes as slow buffers, spent 0.92 mW in a trial against 0.53 mW for delay cells. The clock tree's buffers and the clock gates stay LVT, to hold the insertion delay under 350 ps. RVT clock gates would save 12 to 13% of their energy and were not taken. No cell is SLVT.
+
+Margins and binding paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair aims 30 ps past the setup uncertainty after the tree and 20 ps on global routes, against 60 ps and 50 ps in the derivative, whose larger margins covered the lanes' late launch clocks at 960 MHz. At 1000 ps those margins cannot be reached without sizing up, which costs power. The derivative's routed layout at 1000 ps read 12.2 ps on global routes and 32.4 ps at sign-off, and its near-critical endpoints gained 11.7 ps at the median and lost at most 7.3 ps from global routes to sign-off, so 20 ps on global routes leaves sign-off about 13 ps or more above zero. The binding groups on global routes are the format and order registers into the lanes' ``q1_product`` (about 19 ps at SS), stage A's duplicate and row-busy registers of the stall loop (28 to 41 ps), the bank read-address gate enables (57 ps), the lanes' own paths (61 ps) and ``operand_ready`` into the operand buffer's entry gates (67 ps). The SRAM read paths keep over 600 ps. Power recovery spends slack down to the margin on every path, the stall loop included, which the architecture cannot pipeline, so a later change that lengthens the loop must take its slack back from the recovery.
+
+Clock plan
+~~~~~~~~~~
+
+The clock study of the derivative (integration notes, section Clock network) found about 317 buffers padding the gated branches of the two west tap trees, and recommended holding the format and plane gates beside their registers and the lane region under one tap. The stepping takes both. Before legalization, every clock gate more than 10 um from the centre of its loads' clock pins is moved to that centre, so the trees below the gates need fewer levels and the launch clocks of the lanes leave from beside the lanes. Gates that clock an SRAM stay beside the macro's clock pin, where the placer put them, and the stage fails if legalization leaves any moved gate farther from its loads than before. The tap split keeps the whole west half, which holds the quantizer lanes, on one tap, and splits only the east half in two, so the lanes' launch and capture clocks share the branch below that tap. The tree builder balances the gated branches against each other in either case, and aims at a slew of 45 ps at SS in the derivative, while sign-off allows 60 ps at TT and the derivative read 31.4 ps there. The stepping aims at 65 ps at SS, 42 to 48 ps at TT by the libraries' ratio of TT to SS slews (0.65 to 0.74), so that fewer buffers drive the leaves. A slower clock edge raises each clock cell's energy a transition (4 to 6% for BUFx12f, 7 to 8% through a clock gate, 2.3% at an LVT flop's clock pin), which a trial with 14% fewer buffers more than repaid. Insertion stays under 350 ps and skew within 80 ps, and the built tree is judged by the clock check at every corner and mode.
+
+Drop and scan
+~~~~~~~~~~~~~
+
+The SRAMs take 3.11 to 3.16 mW each at 1.0 GHz against 3.00 to 3.05 mW at 960 MHz, and the total power is held to the derivative's, so the drop scales to about 1.58% on VSS at bank 5 and 1.55% on VDD, against the 3% target. The feed points are the derivative's, and ``scripts/power_sources.py`` run on the stepping's DEF gives the same list. The shift mode, the chains and their order are unchanged by the gate moves, which come after stitching, and the RVT launch flops add hold on the shift paths.
+
+Closing stage
+~~~~~~~~~~~~~
+
+Timing left under the margins on the routed database is closed by a scripted stage between the route and the outputs (``eco/close.tcl``, after ``eco/close_extract.tcl`` has extracted the routed layout in a session of its own). On the stage's own extraction it aims 3 ps past each sign-off margin: setup at SS of 3 ps or more, and hold of 8 ps or more at every SRAM pin at FF and SS and of 7 ps or more at every other endpoint at FF. It first swaps RVT cells on the failing setup paths back to LVT, the heaviest first, weighing each by its delay times the slack that its endpoints miss. A cell that launches or passes a hold path with less than 18 ps stays RVT, because an LVT scan flop's clock-to-output at FF is 8 to 10 ps shorter than its RVT twin's. It then puts a delay cell ahead of each endpoint still under its hold aim, as close to the pin as the rows allow, and stops on any setup loss under the aim. Added cells are legalized with every other cell held in place, and their nets are routed again. The stage lists what it changed and fails on any router marker.
+
+Checks
+~~~~~~
+
+Each lever is judged on global routes with the workload's activity before detailed routing, and a run that misses the power budget there is not routed. The stepping's own checks (``make stepping2-own-checks``) are the derivative's (floorplan with the derivative's target, spare cells, clock tree, SLVT share, SRAM power, scan shift and four-state runs on the routed netlist), an equivalence run of the routed netlist against the stepping's synthesis and of that synthesis against revision 2's RTL, and the leakage of the derivative and the stepping at SS, TT and FF. Hand-off views of both modes are checked in the parent.
