@@ -342,7 +342,7 @@ The RTL is frozen from the first whole sign-off run on (record r004). It passes 
 Frozen base
 -----------
 
-The base's logic, clock tree, macro placement, pins, outline and power grid are frozen from record r006 on. The frozen database and netlist are rebuilt by ``make final gds`` at commit 67f4b23, the last commit that changed an input of the base (RTL, synthesis script, constraints of the base, layout scripts), or at any later commit that leaves those inputs as they are. It writes ``build/final/rebun_tlp.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, from which the 1.0 GHz revision starts. The build is deterministic at the fixed thread count: a clean build at a later commit gave the DEF, netlist, database and SPEF of record r007 byte for byte, and a GDS that differs only in its date records (record r009).
+The base's logic, clock tree, macro placement, pins, outline and power grid are frozen from record r006 on. The frozen database and netlist are rebuilt by ``make final gds`` at commit 67f4b23, the last commit that changed the base's result, or at any later commit. Later commits changed shared layout scripts for other layouts (the second stepping's settings in f070190, 22545a3 and 41fcf2a) with every new setting defaulting to the base's behaviour, and a clean checkout of 0d21ccb rebuilt the base byte for byte (record r013). It writes ``build/final/rebun_tlp.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, from which the 1.0 GHz revision starts. The build is deterministic at the fixed thread count: a clean build at a later commit gave the DEF, netlist, database and SPEF of record r007 byte for byte, and a GDS that differs only in its date records (record r009).
 
 Timing-ECO revision
 -------------------
