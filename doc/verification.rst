@@ -117,7 +117,7 @@ The cycle counts are those of revision 1 in the sign-off run of 2026-12-26 (``si
 Revisions
 ---------
 
-The testbench is built for the revision of the register file that its design file gives. ``design_compact_metal.json`` lists ``REBUN_TLP_REVISION_2`` among the bench's defines, and the bench then expects revision 2. ``design.json`` and ``design_compact.json`` give no define, and the bench expects revision 1. Both revisions make the same accesses in the same twelve runs, and only the expected outcome differs.
+The testbench is built for the revision of the register file that its design file gives. ``design_compact_metal.json`` and ``design_stepping2.json`` list ``REBUN_TLP_REVISION_2`` among the bench's defines, and the bench then expects revision 2. ``design_stepping2.json`` also runs ``clk_core`` at 1.0 ns, so the bench's workload window there ends at 7,348 ns. ``design.json`` and ``design_compact.json`` give no define, and the bench expects revision 1. Both revisions make the same accesses in the same twelve runs, and only the expected outcome differs.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +297,8 @@ The sign-off runs of 2026-12-26 with the bench of both revisions (``signoff run 
      - 28 of 30
      - 18 of 20
 
+The whole sign-off of the second stepping, whose bench runs revision 2 at 1.0 ns (record r013), gave the metal revision's figures: 98.9% of lines, 97.6% of branches, 28 of 30 mutants and 18 of 20 in the control logic.
+
 Revision 2's draw holds three mutants of the enable refusal, and all three are caught: the refusal's access term stuck at 0 (number 3), ``height == 12'h0`` stuck at 1 (22) and ``access_valid`` stuck at 1 in the refusal (99). The first gives revision 1's behaviour with revision 2's ``ID`` word, which only the checks of section Revisions tell apart. Both draws leave the four survivors that the table below answers with proofs (0, 22, 94 and 96), and revision 2's draw numbers the tiny-product bound 24 instead of 22.
 
 The bench/mutants run of 2026-12-26 (``signoff run signoff/rebun_tlp.toml --only bench,mutants``, with the bench as it stands) catches 28 of 30 mutants over all modules (93.3%, one more proved equivalent by sign-off and replaced) and 18 of 20 in control logic (90%). The draw is sign-off's own and is the same as in the sign-off run before it, which caught 28 of 30 and 16 of 20 (the first draw, before the directed cases for its survivors, caught 24 of 30). The table gives every survivor of that earlier run and what now answers it.
@@ -381,5 +383,8 @@ The project's own checks cover what sign-off does not measure, and each is regis
    * - spare cells of the metal revision, against the round's list
      - ``spare_r1_c2_xor2``, which the patch uses, taken out of the round's list
      - the spare in use and not listed named
+   * - spare cells of the second stepping
+     - one input of ``spare_r5_c8_nand2`` taken off its tie net in the stepping's routed DEF
+     - the untied input named
 
 In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision). In the clean-checkout run of record r011 every fault of the four configurations was caught (6 of 6 for the base, 10 of 10 for each ECO revision, 7 of 7 for the compact derivative).
