@@ -84,3 +84,20 @@ rebun_tlp_fast,setup_slack_ns,0.022109
 rebun_tlp_fast,synth_cells,59956
 rebun_tlp_fast,timed_endpoints,52422
 rebun_tlp_fast,wire_length_um,409877
+rebun_tlp_stepping2,bench_patch_beats_per_cycle,1
+rebun_tlp_stepping2,bench_workload_end_ns,7348
+rebun_tlp_stepping2,bench_workload_start_ns,1589
+rebun_tlp_stepping2,bench_write_latency_cycles,10
+rebun_tlp_stepping2,cell_area_um2,9908.1
+rebun_tlp_stepping2,core_area_um2,18761.5
+rebun_tlp_stepping2,die_area_um2,19997.2
+rebun_tlp_stepping2,excepted_endpoints,5820
+rebun_tlp_stepping2,exceptions,8
+rebun_tlp_stepping2,hold_slack_ns,0.009422
+rebun_tlp_stepping2,max_delays_ns,1
+rebun_tlp_stepping2,period_ns,1
+rebun_tlp_stepping2,power_mw,56.5617
+rebun_tlp_stepping2,setup_slack_ns,0.037776
+rebun_tlp_stepping2,synth_cells,52626
+rebun_tlp_stepping2,timed_endpoints,52422
+rebun_tlp_stepping2,wire_length_um,407570
