@@ -124,7 +124,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 10,025 (the derivative's cells, 22 spares connected)
      - ``r012_metal_revision_and_release.rst``
    * - r013
-     - second stepping at 1.0 GHz from synthesis, three attempts judged on global routes, whole sign-off of the third (all but ``record``), 56.56 mW
+     - second stepping at 1.0 GHz from synthesis, three attempts judged on global routes, 56.56 mW; whole sign-off of the six layouts from a clean checkout with ``--record``, PASS
      - 0 (+37.8)
      - 0
      - +9.4 (FF)

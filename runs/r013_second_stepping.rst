@@ -196,15 +196,35 @@ Sign-off's equivalence and RTL checks passed, the latter with 352 of 37,883 comp
      - 1,264, 3,041
      - 979, 1,898
 
-Released layouts
-----------------
+Clean-checkout run
+------------------
 
-The layout scripts that the stepping shares with the released layouts changed in commits f070190, 22545a3 and 41fcf2a, each new setting defaulting to the released behaviour. The compact derivative was rebuilt in a folder of its own with the scripts of f070190 (same DEF, netlist and SPEF) and of 22545a3 (same DEF, netlist, SPEF and database). The other four released layouts are rebuilt by the clean-checkout run of the six configurations.
+A clean clone of commit 0d21ccb in the project's parent folder, beside the locked limits, with ``build/`` empty, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8``: 18 of 18 steps passed in 165 minutes, 33 of them with the base's run under ``--release`` beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_stepping2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   18 passed, 0 failed
+
+Every run compared the lock. The own checks of all six layouts, the parent check of every layout in both modes and the survivors' proofs passed. The run's rows are the stepping's 17 rows of ``runs/signoff.csv``, and the five released layouts' rows came out unchanged. The five released layouts rebuilt with the DEF, netlist, SPEF and database of the main build, which are release 1.3's (DEF hashes 06f02234dec9, 931e329b23aa, 2f454762d33f and e1b49e7b9a82 as in record r012), and the stepping with those of attempt 3 in the main build (DEF dd921b14f950). The layout scripts shared with the released layouts changed in commits f070190, 22545a3 and 41fcf2a, each new setting defaulting to the released behaviour, so this run is their rebuild check.
+
+In the same clone ``signoff run signoff/rebun_tlp.toml --release`` gave SIGNOFF PASS with 30 checks passed, lock and record compared (19 of 19). Then ``signoff run signoff/rebun_tlp_stepping2.toml --release`` gave SIGNOFF PASS with 30 checks passed and nothing open, lock and record compared (19 of 19), the goal on power met:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS rebun_tlp_stepping2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Left open
 ---------
 
-* The clean-checkout run of all six configurations with ``--record`` and the release runs under ``--release`` are the next step, and release 1.4 waits for them.
-* The workload run in four states on the stepping's netlist (see above) was not traced to the gates whose enables stay unknown.
+* The runs under ``--release`` of the 1.0 GHz, 1.05 GHz, compact and metal configurations did not fit in the session beside the record run, so release 1.4 is not declared. It waits for a clean-checkout record run early in a session and the six release runs one at a time.
+* The workload run in four states on revision 2's netlists was traced, on the measurement's global routes, to the register file's ``enable`` flop: 40 ns into the run it is still unknown, and with it the enables of the 32 lanes' local clock gates (34 of 542 gated clocks unknown). Its next state reads itself and the unreset ``u_register_port.request_wdata[0]``, and the simulator keeps the unknown through the gates that the reset should mask. The equivalence runs prove the netlist's reset behaviour equal to the RTL's, and the project's four-state check, with its own reset sequence, finds no control output unknown, so the fault is taken as the simulator's pessimism. It was not traced further, and the workload bench in four states on the stepping fails.
 * The gated branches are still padded by the tree builder, and the stepping's remaining margin to the power goal, 0.84 mW, rests on one calibration of the estimate and on sign-off's own figure.
 * RVT clock gates (12 to 13% less energy a transition) and RVT tree buffers were not tried, to hold the insertion delay.
