@@ -132,3 +132,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - 9,908 (sign-off cell area)
      - ``r013_second_stepping.rst``
+   * - r014
+     - release 1.4: the six layouts from a clean checkout of commit 0c6ba3c with ``--record`` and then under ``--release``, PASS, DEF files and sign-off rows unchanged
+     - 0 (+37.8, stepping)
+     - 0
+     - +9.4 (FF, stepping)
+     - 0
+     - 0
+     - the six layouts of records r012 and r013
+     - ``r014_release_1_4.rst``

@@ -224,7 +224,7 @@ In the same clone ``signoff run signoff/rebun_tlp.toml --release`` gave SIGNOFF 
 Left open
 ---------
 
-* The runs under ``--release`` of the 1.0 GHz, 1.05 GHz, compact and metal configurations did not fit in the session beside the record run, so release 1.4 is not declared. It waits for a clean-checkout record run early in a session and the six release runs one at a time.
+* The runs under ``--release`` of the 1.0 GHz, 1.05 GHz, compact and metal configurations did not fit in the session beside the record run, so release 1.4 is not declared. It waits for a clean-checkout record run early in a session and the six release runs one at a time. Record r014 made those runs.
 * The workload run in four states on revision 2's netlists was traced, on the measurement's global routes, to the register file's ``enable`` flop: 40 ns into the run it is still unknown, and with it the enables of the 32 lanes' local clock gates (34 of 542 gated clocks unknown). Its next state reads itself and the unreset ``u_register_port.request_wdata[0]``, and the simulator keeps the unknown through the gates that the reset should mask. The equivalence runs prove the netlist's reset behaviour equal to the RTL's, and the project's four-state check, with its own reset sequence, finds no control output unknown, so the fault is taken as the simulator's pessimism. It was not traced further, and the workload bench in four states on the stepping fails.
 * The gated branches are still padded by the tree builder, and the stepping's remaining margin to the power goal, 0.84 mW, rests on one calibration of the estimate and on sign-off's own figure.
 * RVT clock gates (12 to 13% less energy a transition) and RVT tree buffers were not tried, to hold the insertion delay.
