@@ -128,3 +128,17 @@ endef
 # cells' models keep an X after reset that the real circuit resolves
 power_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) \
   --two-state=random:1 --two-state-module rebun_tlp
+
+# gate-level run with extracted delays: a template that the run script fills for each run
+# the SDF of a corner is read with its late delays at SS and its early ones at FF; the SRAM model, which has no
+# specify block, takes its paths and checks at its pins; negative check limits act; violations go to a report and
+# leave the flops' state alone, so that one violation shows as itself and not as unknowns spreading after it
+TIMED_SIM_THREADS ?= 2
+timed_sim = poppy sim --threads $(TIMED_SIM_THREADS) --build-threads $(TIMED_SIM_THREADS) -f {files} --top {bench} \
+  --top gate_sim_clocks {defines} -sdf {delays}:{scope}={sdf} -sdf_macro fakeregfile_128x64 -sdf_port_wires +neg_tchk \
+  -tchk_report {report}
+timed_sim_define_flag = +define+
+timed_sim_reader = python3 tools/timing_report.py
+
+# four-state run with a value dump of the whole design: file list, top module, dump
+four_state_dump_sim = $(four_state_sim) -vcd $(3)
