@@ -9,6 +9,7 @@ REVISION_FUNC_SDC ?= constraints/func_eco.sdc
 REVISION_LIBRARIES ?= eco/slvt_libraries.tcl
 MAX_TOUCHED_PERCENT ?= 4
 MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+REVISION_GATE_SIM ?= eco
 REVISION_CELL_MODELS = $(ECO_CHECKS)/sim_cells/asap7_flavours.v
 
 .PHONY: eco-own-checks eco-touch eco-fixed eco-equiv eco-clock-check eco-vt-share eco-sram-power eco-scan-sim eco-four-state
@@ -18,7 +19,8 @@ need = @for file in $(1); do test -s $$file || { echo "$@ FAIL: $$file is missin
 
 # the revision's own checks
 eco-own-checks:
-	scripts/run_steps.sh eco-touch eco-fixed eco-equiv eco-clock-check eco-vt-share eco-sram-power eco-scan-sim eco-four-state
+	scripts/run_steps.sh eco-touch eco-fixed eco-equiv eco-clock-check eco-vt-share eco-sram-power eco-scan-sim eco-four-state \
+	  $(REVISION_GATE_SIM)-gate-sim
 
 # instances added, removed, resized or moved against the frozen base
 eco-touch:
@@ -83,7 +85,8 @@ eco-four-state: $(REVISION_CELL_MODELS)
 # the same checks on the 1.05 GHz revision
 FAST_CHECKS := own-checks touch fixed equiv clock-check vt-share sram-power scan-sim four-state
 FAST_SETTINGS := REVISION_FINAL=build/fast/final/rebun_tlp ECO_CHECKS=build/fast/checks \
-  REVISION_CONFIG=signoff/rebun_tlp_fast.toml REVISION_SIGNOFF=build/signoff_fast REVISION_FUNC_SDC=constraints/func_fast.sdc
+  REVISION_CONFIG=signoff/rebun_tlp_fast.toml REVISION_SIGNOFF=build/signoff_fast REVISION_FUNC_SDC=constraints/func_fast.sdc \
+  REVISION_GATE_SIM=fast
 .PHONY: $(addprefix fast-,$(FAST_CHECKS))
 $(addprefix fast-,$(FAST_CHECKS)): fast-%:
 	@$(MAKE) --no-print-directory eco-$* $(FAST_SETTINGS)

@@ -45,3 +45,31 @@ name = "unreset_operand_count"
 patch = "tests/faults/unreset_operand_count.patch"
 command = "make --no-print-directory SIM_THREADS=2 four-state-rtl"
 says = "four-state rtl FAIL"
+
+# gate-level runs with extracted delays
+# the base's SS SDF with the last wire into the request synchronizer's second flop lengthened to land its data in
+# the middle of the setup window one period late, the FF SDF with the shortest path into an SRAM input taken to no
+# delay, and the synchronizer list without the request synchronizer
+[[fault]]
+name = "gate_sim_late_path"
+build = "make --no-print-directory THREADS=4 base-gate-sim-late"
+command = "make --no-print-directory base-gate-sim-built GATE_SIM_RUNS=slow:regport"
+says = "setup violation at u_register_port.u_request_sync.data_out"
+needs = ["build/final/rebun_tlp.odb", "build/final/rebun_tlp.spef", "build/final/rebun_tlp.v", "build/gate_sim/base/start_slow.sdf",
+  "build/gate_sim/base/start_fast.sdf", "build/gate_sim/base/start.v", "build/gate_sim/models/asap7_start.v"]
+
+[[fault]]
+name = "gate_sim_short_path"
+build = "make --no-print-directory THREADS=4 base-gate-sim-short"
+command = "make --no-print-directory base-gate-sim-built GATE_SIM_RUNS=fast:control"
+says = "hold violation at u_tile_store.bank"
+needs = ["build/final/rebun_tlp.odb", "build/final/rebun_tlp.spef", "build/final/rebun_tlp.v", "build/gate_sim/base/start_slow.sdf",
+  "build/gate_sim/base/start_fast.sdf", "build/gate_sim/base/start.v", "build/gate_sim/models/asap7_start.v"]
+
+[[fault]]
+name = "gate_sim_synchronizer_missing"
+build = "python3 tests/faults/plant.py drop-line tests/gate_sim/synchronizers.txt --word u_register_port.u_request_sync.first_stage"
+command = "make --no-print-directory base-gate-sim-built GATE_SIM_RUNS=slow:regport"
+says = "violation at u_register_port.u_request_sync.first_stage"
+needs = ["build/final/rebun_tlp.v", "build/gate_sim/base/start_slow.sdf", "build/gate_sim/base/start_fast.sdf", "build/gate_sim/base/start.v",
+  "build/gate_sim/models/asap7_start.v"]

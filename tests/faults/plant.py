@@ -116,6 +116,75 @@ def drop_line(arguments):
     print(f"plant: the line of {arguments.word} taken out of {arguments.file}")
 
 
+def sdf_name(pin):
+    instance, _, port = pin.rpartition("/")
+    return re.sub(r"([.\[\]$])", r"\\\1", instance) + "." + port
+
+
+def timing_path(path):
+    import json
+    checks = json.loads(Path(path).read_text()).get("checks", [])
+    if len(checks) != 1 or not checks[0].get("source_path"):
+        sys.exit(f"plant: {path} holds no single timing path")
+    return checks[0]
+
+
+def shift_values(entry, change):
+    def shifted(match):
+        return "(" + "::".join(f"{change(float(value)):.3f}" if value else "" for value in match.group(1).split("::")) + ")"
+    return re.sub(r"\(([-\d.:]+)\)", shifted, entry)
+
+
+def cell_block(text, instance):
+    start = text.find(f"(INSTANCE {instance})")
+    if start < 0:
+        sys.exit(f"plant: no cell {instance} in the SDF")
+    end = text.find("(CELL", start)
+    return start, (end if end > 0 else len(text))
+
+
+def sdf_late(arguments):
+    # the last wire into the endpoint is lengthened until the data reach the middle of its setup window
+    path = timing_path(arguments.path)
+    pins = [point["pin"] for point in path["source_path"]]
+    capture_ps = float(Path(f"{arguments.path}.clock").read_text().split()[0])
+    target_ps = capture_ps + arguments.period_ps - path["margin"] * 1.0e12 / 2.0
+    added = target_ps - path["data_arrival_time"] * 1.0e12
+    text = Path(arguments.sdf).read_text()
+    wire = re.compile(rf"\(INTERCONNECT {re.escape(sdf_name(pins[-2]))} {re.escape(sdf_name(pins[-1]))} [^\n]*\)")
+    found = wire.findall(text)
+    if len(found) != 1:
+        sys.exit(f"plant: {len(found)} wires from {pins[-2]} to {pins[-1]} in the SDF")
+    text = wire.sub(lambda match: shift_values(match.group(0), lambda value: value + added), text, count=1)
+    rewrite(arguments.sdf, text)
+    print(f"plant: {added:.1f} ps added to the wire into {pins[-1]}, which now arrives at {target_ps:.1f} ps")
+
+
+def sdf_short(arguments):
+    # every cell and wire of the path from the launching clock pin to the endpoint takes no time
+    path = timing_path(arguments.path)
+    pins = [path["source_clock_path"][-1]["pin"]] + [point["pin"] for point in path["source_path"]]
+    text = Path(arguments.sdf).read_text()
+    zeroed = 0
+    for source, load in zip(pins, pins[1:]):
+        source_instance, _, source_port = source.rpartition("/")
+        load_instance, _, load_port = load.rpartition("/")
+        if source_instance == load_instance:
+            instance = sdf_name(source).rpartition(".")[0]
+            start, end = cell_block(text, instance)
+            arc = re.compile(rf"\(IOPATH (?:\((?:posedge|negedge) )?{re.escape(source_port)}\)? {re.escape(load_port)} [^\n]*\)")
+            block, count = arc.subn(lambda match: shift_values(match.group(0), lambda value: 0.0), text[start:end])
+            text = text[:start] + block + text[end:]
+        else:
+            wire = re.compile(rf"\(INTERCONNECT {re.escape(sdf_name(source))} {re.escape(sdf_name(load))} [^\n]*\)")
+            text, count = wire.subn(lambda match: shift_values(match.group(0), lambda value: 0.0), text)
+        if count == 0:
+            sys.exit(f"plant: no delay from {source} to {load} in the SDF")
+        zeroed += count
+    rewrite(arguments.sdf, text)
+    print(f"plant: {zeroed} delays from {pins[0]} to {pins[-1]} set to zero")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(required=True)
@@ -153,10 +222,22 @@ def main():
     command.add_argument("--instance", default="spare_r0_c0_nand2")
     command.add_argument("--pin", default="A")
     command.set_defaults(plant=untie_spare)
+
     command = commands.add_parser("drop-line", help="take the line that holds a word out of a list")
     command.add_argument("file")
     command.add_argument("--word", required=True)
     command.set_defaults(plant=drop_line)
+
+    command = commands.add_parser("sdf-late", help="lengthen the last wire of a timing path in an SDF past the period")
+    command.add_argument("sdf")
+    command.add_argument("--path", required=True, help="the path, as the timer's JSON report")
+    command.add_argument("--period-ps", type=float, required=True)
+    command.set_defaults(plant=sdf_late)
+
+    command = commands.add_parser("sdf-short", help="take every delay of a timing path in an SDF to zero")
+    command.add_argument("sdf")
+    command.add_argument("--path", required=True, help="the path, as the timer's JSON report")
+    command.set_defaults(plant=sdf_short)
 
     arguments = parser.parse_args()
     arguments.plant(arguments)
