@@ -117,11 +117,10 @@ $(1)-x-trace: $(GATE_SIM_KIT_MODELS)
 	  status=$$$$?; head -40 $(GATE_SIM)/$(1)/x_trace/trace.txt; exit $$$$status
 endef
 # one layout: name, final files' stem, period in ns, defines, most unknown sources of a cone to enumerate
+# the base and the metal revision pass from an all-X start at their own period, so they are traced at 1.0 ns
 $(eval $(call x_trace_layout,stepping2,build/stepping2/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,22))
-$(eval $(call x_trace_layout,metal,build/compact_metal/final/rebun_tlp,1.0416,REBUN_TLP_REVISION_2,26))
-$(eval $(call x_trace_layout,metal-1000,build/compact_metal/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,26))
-$(eval $(call x_trace_layout,base-1000,build/final/rebun_tlp,1.0,,22))
-$(eval $(call x_trace_layout,base,build/final/rebun_tlp,1.0416,,22))
+$(eval $(call x_trace_layout,metal,build/compact_metal/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,26))
+$(eval $(call x_trace_layout,base,build/final/rebun_tlp,1.0,,22))
 
 # the trace script on a two-flop netlist whose dump holds one pessimistic flop and one pessimistic cell
 .PHONY: x-trace-check

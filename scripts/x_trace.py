@@ -583,7 +583,7 @@ def main():
     parser.add_argument("--flops", default="", help="check the cones only of flops whose names contain this")
     args = parser.parse_args()
 
-    unchecked, real = [], 0
+    unchecked, real, real_flops = [], 0, []
     try:
         ports, cells = read_netlist(args.netlist, args.top)
         library = read_liberty(args.liberty, {cell["type"] for cell in cells.values()})
@@ -635,6 +635,8 @@ def main():
                             continue
                         if result[0] is None:
                             real += 1
+                            if len(real_flops) < args.count:
+                                real_flops.append(f"  {time} ps {name}")
                         else:
                             hits.append((design.level[name], name, "flop", (capture, result)))
                 for level, name, kind, result in sorted(hits, key=lambda hit: hit[:2]):
@@ -654,6 +656,8 @@ def main():
     if found == 0:
         print(f"no cell or flop left unknown against its function up to {last} ps")
     print(f"{real} flops took a real unknown in place of a known state")
+    if real_flops:
+        print("\n".join(real_flops))
     if unchecked:
         print("\n".join(unchecked), file=sys.stderr)
         print(f"x_trace: {len(unchecked)} flop cones not checked", file=sys.stderr)
