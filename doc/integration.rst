@@ -141,8 +141,14 @@ The targets that serve every layout are these.
      - sign-off's early checks
    * - ``make formal-survivors``
      - reruns the proofs of the mutant survivors
+   * - ``make NAME-gate-sim``
+     - gate-level runs of one layout's final netlist with its extracted delays at SS and FF (``base``, ``eco``, ``fast``, ``compact``, ``metal``, ``stepping2``)
+   * - ``make NAME-gate-sim-unknown``
+     - the same layout's ``reset_both`` and ``workload`` runs from a start in which every flop is unknown, which is not a check
+   * - ``make stepping2-x-trace``, ``metal-x-trace``, ``base-x-trace``
+     - the bench's ``control`` run at 1.0 ns from an all-unknown start at zero delay, with the cells and flops that the simulator leaves unknown although their function is settled
 
-``make signoff`` builds the six layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, and the scan shift and four-state runs on the routed netlist. The other own checks depend on the layout.
+``make signoff`` builds the six layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, the scan shift and four-state runs on the routed netlist, and the gate-level runs with extracted delays at SS and FF (``make NAME-gate-sim``, section Gate-level simulation), which take about three minutes a layout. Before the first sign-off run it writes the base's SDF files, into which the sign-off faults of the gate-level runs plant their bad delays. The other own checks depend on the layout.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +590,73 @@ In scan shift the parent reads the shift views with ``shift.sdc`` and the parent
      - -7.3, credit 7.3
 
 In shift every port but the resets, ``scan_out`` included, is within 0.7 ps of flat timing without clock reconvergence credit at every corner, for setup and for hold. ``scan_out`` reads lower in the parent by the credit, as the other outputs do, by up to 28.1 ps on one port (``scan_out[3]`` at SS setup) and 12.8 ps for the group's worst port. The same comparison at SS hold, at TT setup and hold, and at FF setup on the same runs was within 5 ps, or within the credit, in every group. The other ports have the same arcs as in the functional views: their setup slacks differ from the functional ones by the change of period, uncertainty and budget alone, to 0.002 ps, and their hold slacks by at most 0.4 ps. The thinnest port is ``scan_in[7]``, whose hold at FF is 0.7 ps in flat timing and 1.0 ps in the parent, as in the functional mode. ``scan_enable`` is a constant in shift and is untimed on both sides, and the resets read as in the functional mode.
+
+Gate-level simulation
+---------------------
+
+The final netlist of each layout can be simulated with the delays of its SPEF. The project's own runs (``make NAME-gate-sim``, described in the verification plan, section Gate-level simulation) use the set-up below, and a chip team that runs its own regressions on the delivered netlists needs the same.
+
+* One SDF for each corner, written from the final database and its SPEF in a timer session that loads that corner's Liberty alone and reads no SDC, so that no derate or uncertainty enters it. The late values serve at SS and the early ones at FF. The runs write ``build/gate_sim/NAME/slow.sdf`` and ``fast.sdf``.
+* The SRAM model timed at its pins, since it has no specify block. Its Liberty is a typical view only, so its read delay and its setup and hold checks are the same at every corner.
+* Ideal clock edges at the clock ports. The tree's delays come from the SDF, and the registers' mean clock edge, to which the port budgets are counted, lies one mean insertion delay after the port edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core`` insertion at SS
+     - at FF
+     - ``clk_reg`` insertion at SS
+     - at FF
+   * - base
+     - 262.4 ps
+     - 164.5 ps
+     - 88.5 ps
+     - 53.7 ps
+   * - 1.0 GHz revision
+     - 262.4 ps
+     - 164.5 ps
+     - 88.5 ps
+     - 53.7 ps
+   * - 1.05 GHz revision
+     - 262.4 ps
+     - 164.5 ps
+     - 88.5 ps
+     - 53.7 ps
+   * - compact derivative
+     - 269.6 ps
+     - 168.7 ps
+     - 82.8 ps
+     - 50.1 ps
+   * - metal revision
+     - 269.6 ps
+     - 168.8 ps
+     - 82.8 ps
+     - 50.1 ps
+   * - second stepping
+     - 261.4 ps
+     - 162.2 ps
+     - 85.5 ps
+     - 51.8 ps
+
+* Timing checks on everywhere but at the first flops of the four synchronizers, whose inputs change without regard to their clocks. A violation there is expected. It must not make the flop unknown, or the unknown reaches the synchronized level, which silicon resolves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in the netlist
+     - Synchronizes
+   * - ``u_core_reset.u_sync.first_stage$_DFF_P_``
+     - ``rst_core_n`` to ``clk_core``
+   * - ``u_reg_reset.u_sync.first_stage$_DFF_P_``
+     - ``rst_reg_n`` to ``clk_reg``
+   * - ``u_register_port.u_request_sync.first_stage$_DFF_P_``
+     - the request level to ``clk_core``
+   * - ``u_register_port.u_acknowledge_sync.first_stage$_DFF_P_``
+     - the acknowledge level to ``clk_reg``
+
+* A start state in which every register without a reset starts at a random value and every register with a reset starts unknown. From a start in which every flop is unknown and a power-up reset shorter than the minimum, the second stepping keeps ``u_register_file.enable`` unknown. That is pessimism of the simulator in the cone of the flop's next state, which carries the unknown of the held write data bit ``u_register_port.request_wdata[0]`` into both the load condition and the loaded value of that flop, and not a fault of the design (record r015). The layouts at 960 MHz, and every layout after a reset of the minimum length, also run from an all-unknown start. The list of the registers with and without a reset, from the RTL, is written by ``scripts/gate_sim/start_state.py`` (``build/gate_sim/NAME/start.txt``). In every layout 730 flops have a reset.
+* Both resets low at power-up for their full minimum times (section Resets). With a shorter core reset the core can leave reset while the request synchronizer still carries its power-up state, and an access can start from it. The simulation then shows unknowns that silicon would resolve to an access of whatever the held address and data are.
 
 Revisions
 ---------

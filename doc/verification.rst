@@ -336,10 +336,118 @@ The revision's configuration draws its own mutants. Its first draw left one more
 
 Sign-off still counts the four proved survivors as survivors: its own proofs cut out the macro and the environment, and count every output in every cycle, which survivor 94 does not meet.
 
+Gate-level simulation
+---------------------
+
+Each layout's final netlist runs in the four-state simulator with the delays of its extracted parasitics, at the two corners of sign-off. ``make NAME-gate-sim`` runs the set of one layout (NAME is ``base``, ``eco``, ``fast``, ``compact``, ``metal`` or ``stepping2``), and it is one of the layout's own checks, so ``make signoff`` runs all six.
+
+For each corner the router writes an SDF from the final database and its SPEF (``scripts/gate_sim/write_sdf.tcl``), in a session that loads that corner alone. No SDC is read, so no derate, clock uncertainty or case analysis enters the delays, and one file serves the functional runs and scan shift. At SS the simulator takes the file's late values and at FF its early ones. The netlist runs with the kit's cell models, with their timing checks on and negative check limits acting. The SRAM model has no specify block, so the simulator takes its read delay and its setup and hold checks at its pins from the SDF. Those figures come from the macro's Liberty, which has a typical view only, so the SRAM is checked with the same figures at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Corners
+     - ``clk_core``
+     - ``clk_reg``
+   * - ``reset_core``, ``reset_reg``, ``reset_both``, ``regport``, ``control``, ``workload``, each at its full length
+     - SS and FF
+     - the layout's signed-off period, which the bench rounds to 1 ps (1042, 1000 or 952 ps)
+     - 5 ns
+   * - scan shift through all twelve chains (``scripts/scan_shift_sim.py`` with the scan bench)
+     - SS and FF
+     - 10 ns
+     - 10 ns
+
+Where a run of the bench sets another register clock period (``regport`` at 4.9, 1.3 and 0.8 ns, ``control`` at 2.5 ns), the harness holds the period at 5 ns, since the register clock is timed at 5 ns alone. The other clock ratios stay covered by the zero-delay runs. A layout's set of fourteen runs takes about three minutes on seven simulations side by side (record r015).
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench drives every input and samples every output on the falling edges of its own clocks. The harness (``tests/gate_sim/gate_sim_clocks.sv``) gives the block's clock ports the bench's clocks advanced by the mean insertion delay of the tree at the run's corner, that is the mean arrival at every register and SRAM clock pin that the timer gives without derate. The registers' mean clock edge then falls on the bench's rising edge, as in the zero-delay runs, and the bench drives and samples half a period plus the mean insertion delay after each edge at the clock ports (262 ps at SS and 165 ps at FF for ``clk_core`` of the base, 89 and 54 ps for ``clk_reg``). The edges stay ideal at the ports, and the tree's delays come from the SDF. The advance is a transport delay of one period less the insertion delay, and the first cycle is drawn ahead of the bench's first edge, so the block sees as many clock edges in each reset as in the zero-delay runs.
+
+The port budgets of the interface specification are counted from the registers' mean clock edge. A bench that drives and samples at one instant cannot sit inside both budgets of a port, because an input that may arrive 0.40 of a period after the edge and an output that is valid only 0.50 after it leave no instant that serves both. The runs take half a period, which is stricter than the budget on one side of each port and never looser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Inputs change
+     - Latest input arrival of the budget
+     - Outputs sampled
+     - Outputs valid by the budget
+   * - stream (``s_axis_*``)
+     - 0.50 T
+     - 0.40 T
+     - 0.50 T
+     - 0.60 T
+   * - operand (``operand_*``)
+     - 0.50 T
+     - 0.50 T
+     - 0.50 T
+     - 0.50 T
+   * - register port
+     - 0.50 T
+     - 0.45 T
+     - 0.50 T
+     - 0.55 T
+   * - scan, at 10 ns
+     - 0.50 T
+     - 0.40 T
+     - 0.50 T
+     - 0.60 T
+
+The stream, register and scan inputs therefore reach the block 0.05 to 0.10 of a period after their budget allows, and ``s_axis_tready``, the register port's outputs and ``scan_out`` are sampled 0.05 to 0.10 of a period before their budget makes them valid. No input changes at the clock edge, so the budgets' minimum delays, which are zero, are not exercised. Static timing covers them.
+
+Start state
+~~~~~~~~~~~
+
+Every flop that the RTL resets starts unknown, so that the runs show the reset clearing it. Every other flop starts at a random value (seed 1), as it would in silicon, and the SRAM contents start unknown. The split comes from the RTL: the process and flatten steps of synthesis find each register bit's synchronous reset, and a bit counts as reset where that reset is one of the two synchronized reset pins, or the OR of one with another term (``scripts/gate_sim/start_state.py``). In every layout 730 flops start unknown, and 11,408 start random, or 11,462 in the three layouts of the compact outline, whose 54 spare flops start random too (record r015). A flop that starts known runs a form of its cell model whose state table begins at that value (``scripts/gate_sim/start_models.py``), under a name of its own, which the run's copies of the netlist and of its SDF files give it.
+
+The layouts at 1.0 GHz and faster need this set-up. From a start in which every flop is unknown, their ``workload`` fails after the bench's power-up reset, which is shorter than the specified minimum (below). On the second stepping the simulator keeps ``u_register_file.enable`` unknown, although every value of its unknown sources gives it 0, and on revision 1 at 1.0 ns the access that the short reset lets start gives a real unknown, which the 1.05 GHz revision meets at the same point (record r015, section Unknown enable). ``reset_both``, at the minimum reset, passes from that start on every layout. The all-unknown runs (``make NAME-gate-sim-unknown``) are kept as a listed item, not as a check.
+
+Timing checks
+~~~~~~~~~~~~~
+
+Every timing-check violation fails the run, with two exceptions that each run counts apart.
+
+* The first flop of each synchronizer that the sign-off configuration's crossings name, listed by instance in ``tests/gate_sim/synchronizers.txt``. Their inputs change without regard to their clock, so their checks may fail.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Instance
+       - Synchronizes
+     * - ``u_core_reset.u_sync.first_stage``
+       - ``rst_core_n`` to ``clk_core``
+     * - ``u_reg_reset.u_sync.first_stage``
+       - ``rst_reg_n`` to ``clk_reg``
+     * - ``u_register_port.u_request_sync.first_stage``
+       - the request level to ``clk_core``
+     * - ``u_register_port.u_acknowledge_sync.first_stage``
+       - the acknowledge level to ``clk_reg``
+
+* A check whose reference edge falls in the first ``clk_core`` period after the first clock edge at the ports. That edge comes a quarter of a nanosecond after time zero, while the start state is still settling through the logic.
+
+The simulator reports a violation and leaves the flop's state alone, so one violation shows as itself and not as unknowns spreading after it. A run also fails when the simulator's summary does not show every cell, path, wire and check of the SDF annotated.
+
+The SDF carries no derate and no uncertainty, so a pass shows that the function holds with the layout's real delays at each corner. It is not a timing margin, which static timing gives, with 5% OCV and the uncertainties of the constraints.
+
+Not checked by the gate-level runs:
+
+* the budgets' minimum delays at the ports, as above
+* OCV, clock uncertainty, crosstalk and supply drop in the delays
+* the SRAM at figures other than its typical ones
+* the arcs of the full adders that run from the output ``CON`` to the output ``SN`` (13,951 to 16,583 of them, by layout), which the SDF leaves out because a Verilog specify path cannot start at an output. The arcs from the inputs to ``SN`` are in the file, and they set ``SN``'s delay.
+* register clock periods other than 5 ns
+* random starts other than seed 1
+
+The bench's power-up holds ``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, which is shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock). The core then leaves reset while the request synchronizer still carries the request level's power-up state, and an access can start from it. With seed 1 no run shows an unknown from it, but a random start whose held address and data would change a register, if the access were taken, would show it as a real unknown. Only ``reset_both`` powers up at the specified minimum, and it passes from an all-unknown start on every layout (record r015). The bench is locked, so this weakness is listed here.
+
 Own checks and their faults
 ---------------------------
 
-The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, and the configuration of each ECO revision all ten. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout. The compact derivative's configuration carries the first six and the spare-cell check, whose bad input is planted in the derivative's routed DEF. The derivative's own checks (``make compact-own-checks``) run the first six on its layout, with its own outline target in the floorplan check, and the spare-cell check.
+The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six and the three of the gate-level runs, which every other configuration includes too, and the configuration of each ECO revision adds the next four. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout. The compact derivative's configuration carries the first six and the spare-cell check, whose bad input is planted in the derivative's routed DEF. The derivative's own checks (``make compact-own-checks``) run the first six on its layout, with its own outline target in the floorplan check, and the spare-cell check.
 
 .. list-table::
    :header-rows: 1
@@ -386,5 +494,14 @@ The project's own checks cover what sign-off does not measure, and each is regis
    * - spare cells of the second stepping
      - one input of ``spare_r5_c8_nand2`` taken off its tie net in the stepping's routed DEF
      - the untied input named
+   * - gate-level runs, timing checks at SS
+     - in the base's SS SDF, the wire into ``u_register_port.u_request_sync.data_out`` lengthened by 954.8 ps, so that its data arrive one period late in the middle of the setup window
+     - setup violations at that flop in ``regport``
+   * - gate-level runs, timing checks at FF
+     - in the base's FF SDF, every delay of the shortest path into an SRAM input (``write_address_pin[0]`` to ``waddr_in[0]`` of bank 7) set to zero
+     - hold violations at the SRAM of bank 7 and at a flop of the same launch in ``control``
+   * - gate-level runs, synchronizer list
+     - ``u_register_port.u_request_sync.first_stage`` taken out of the list
+     - setup violations at that flop in ``regport``
 
-In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision). In the clean-checkout run of record r011 every fault of the four configurations was caught (6 of 6 for the base, 10 of 10 for each ECO revision, 7 of 7 for the compact derivative).
+In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision). In the clean-checkout run of record r011 every fault of the four configurations was caught (6 of 6 for the base, 10 of 10 for each ECO revision, 7 of 7 for the compact derivative). The three faults of the gate-level runs were first seen caught in record r015 (``signoff run signoff/rebun_tlp.toml --only faults``, 9 of 9).

@@ -141,3 +141,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - the six layouts of records r012 and r013
      - ``r014_release_1_4.rst``
+   * - r015
+     - gate-level runs of the six layouts with their extracted delays at SS and FF, 84 of 84 pass; the unknown enable of revision 2 traced to its flop's cone; on the layouts of record r014
+     - 0 (+37.8, stepping)
+     - 0
+     - +9.4 (FF, stepping)
+     - 0
+     - 0
+     - the six layouts of records r012 and r013
+     - ``r015_gate_level_runs.rst``

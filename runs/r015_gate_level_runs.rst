@@ -1,0 +1,186 @@
+r015: gate-level runs with extracted delays, and the unknown enable of revision 2
+=================================================================================
+
+This record covers the first gate-level runs of the six released layouts with the delays of their extracted parasitics, which are now among each layout's own checks (verification plan, section Gate-level simulation), and the trace of the unknown that the simulator keeps in the register file of revision 2's netlists from an all-unknown start. No layout changed. On this machine (15 cores, 47 GB) the six layouts were rebuilt from commit 0a86c8e with the final DEF hashes of record r014 (06f02234dec9, 931e329b23aa, 2f454762d33f, e1b49e7b9a82, 043be8222191, dd921b14f950), and every run below was made on those builds with the scripts of commit b0ca8cc.
+
+Unknown enable
+--------------
+
+``make stepping2-x-trace`` runs the bench's ``control`` test on the stepping's final netlist at 1.0 ns with zero delay, every flop and the SRAM contents unknown at the start, and a value dump of the design. The bench fails at 17 ns (``s_axis_tready or operand_valid unknown``). ``scripts/x_trace.py`` then checks every cell's Liberty function against its known inputs, and the next state of every flop that loses a known state over every value of the unknown sources of its cone. Over the whole run (``python3 scripts/x_trace.py`` on the run's dump with ``--count 10``) it finds no cell that the simulator leaves unknown while its function of its known inputs is constant, and one flop whose next state is settled but which takes an unknown. After it 227 flops take a real unknown, and the cones of 18 lane datapath flops, with 25 to 31 unknown sources before 12.5 ns, were too wide to enumerate (the script exits 1 above 22 sources).
+
+The first point at which the simulator loses a settled value is therefore a flop, not a single cell. At 14,500 ps ``u_register_file.enable$_DFFE_PP_`` (``SDFHx1_ASAP7_75t_L``) takes an unknown state, although each of the 2\ :sup:`20` values of the 20 unknown sources of its cone gives ``QN`` = 1, that is ``enable`` = 0.
+
+.. code-block:: text
+
+   14500 ps  u_register_file.enable$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) took an unknown state, but every value of its 20 unknown sources gives QN=1
+     first cell that its sources settle, left unknown:
+       _088054_ (AO32x1_ASAP7_75t_R, level 18) A1=x A2=x A3=x B1=0 B2=x Y=x
+         _001596_ from u_register_port.request_wdata[0]$_DFF_P_ (SDFHx2_ASAP7_75t_R) reaches A1 A2 A3 B2, reconverges
+         _011703_ from u_register_port.request_write$_DFF_P_ (SDFHx2_ASAP7_75t_R) reaches A1 B2, reconverges
+         _012035_ from u_register_port.u_request_sync.data_out$_DFF_P_ (SDFHx1_ASAP7_75t_L) reaches A1 B2, reconverges
+
+The cell that selects the flop's next state is ``_088054_`` (AO32x1, Y = A1·A2·A3 + B1·B2), 18 levels from the sources. A1 is the load condition of ``CONTROL``, A2 and A3 carry the written bit (``request_wdata[0]`` while the reset is low), B1 is ``enable`` itself (0), and B2 is the complement of the load condition. The unknown of the held write data bit ``u_register_port.request_wdata[0]`` reaches A1 and B2 as well as A2 and A3, through revision 2's refusal of an enable write while ``GEOMETRY`` is empty: when the bit is 1 the write is refused and ``enable`` keeps its 0, and when it is 0 the write loads 0. The other 19 sources (``request_addr[15:0]``, ``request_write``, ``acknowledge_level`` and ``u_request_sync.data_out``) reach A1 and B2 only. The simulator evaluates the cells one by one, so it cannot see that every completion gives 0.
+
+An access starts at all because the core leaves reset before the register port's request has passed its synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 1.5 ns
+     - the synchronized core reset is known and asserted, and ``enable`` is 0
+   * - 7.8 ns
+     - the register port's reset has passed its synchronizer
+   * - 12.8 ns
+     - ``request_level`` is cleared
+   * - 13.5 ns
+     - the core leaves reset while ``u_request_sync.data_out`` and ``acknowledge_level`` are still unknown, so the start of an access is unknown for one cycle
+   * - 14.5 ns
+     - ``enable`` takes the unknown
+
+The bench's power-up holds ``rst_core_n`` for 12 cycles and 0.2 ns (12.2 ns at 1.0 ns), shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock), which is there so that a request level left by power-up cannot start an access.
+
+The other layouts were traced the same way at 1.0 ns, since the base and the metal revision pass from an all-unknown start at their own period of 1041.6 ps (section All-unknown runs). In the base (``make base-x-trace``, revision 1) the bench fails at 17 ns as well, but the trace finds no cell or flop left unknown against its function up to the run's end at 56 ns: ``enable`` takes a real unknown at 14,500 ps. The AO32 cell that selects its next state takes the same 20 sources, but ``request_wdata[0]`` reaches only its data inputs, since revision 1 has no refusal term, so the unknown access would set ``enable`` if the bit were 1. In the metal revision (``make metal-x-trace``), whose spare-cell patch gives ``enable`` its own load path, ``enable`` keeps its 0 at 14.5 ns, but the unknown access leaves ``GEOMETRY`` unknown, and the bench's enable write at 210.5 ns then gives ``enable`` a real unknown over 24 sources (``--sources 26``). The bench fails at 213 ns, and again no cell or flop is left unknown against its function. Revision 1 therefore escapes at 1041.6 ps by the phase of the reset's end, at which ``u_request_sync.data_out`` is already known, and not by its structure. The structural difference in the stepping is revision 2's refusal term alone.
+
+Decision: the stepping's unknown ``enable`` is pessimism of the simulator, not a fault of the design. A reset of the specified minimum length leaves no register or port unknown: ``reset_both``, which powers up at exactly the minimum lengths, passes from an all-unknown start on every layout, with the extracted delays at SS and FF (section All-unknown runs). The runs that fail from an all-unknown start do so after the bench's shorter power-up reset. With the start state of the verification plan (section Start state), in which the registers without a reset start random and those with a reset start unknown, every run passes on every layout (section Runs with extracted delays). That set-up and the reasons for it stand in the integration notes, section Gate-level simulation.
+
+All-unknown runs
+----------------
+
+``make NAME-gate-sim-unknown`` runs ``reset_both`` and ``workload`` with the extracted delays from a start in which every flop is unknown. It is kept as a listed item and is not a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core``
+     - ``reset_both``, SS and FF
+     - ``workload``, SS and FF
+   * - base
+     - 1042 ps
+     - pass
+     - pass
+   * - 1.0 GHz revision
+     - 1000 ps
+     - pass
+     - fail at 17.0 ns, ``s_axis_tready or operand_valid unknown``
+   * - 1.05 GHz revision
+     - 952 ps
+     - pass
+     - fail at 16.2 ns, the same
+   * - compact derivative
+     - 1042 ps
+     - pass
+     - pass
+   * - metal revision
+     - 1042 ps
+     - pass
+     - pass
+   * - second stepping
+     - 1000 ps
+     - pass
+     - fail at 17.0 ns, the same
+
+The layouts at 960 MHz pass from an all-unknown start, and the three at 1.0 GHz or faster fail in the workload's power-up, whose core reset ends at another phase of the request synchronizer. On the stepping that is the pessimism traced above. On the 1.0 GHz revision, which carries revision 1 and whose netlist is the base's but for six cells, the unknown is real for that start: the base's trace at 1.0 ns shows that the access that the short core reset lets start would set ``enable`` if its unknown write data bit were 1 (section Unknown enable). The 1.05 GHz revision fails at the same point of the power-up and was not traced. At the specified minimum reset every layout passes.
+
+Runs with extracted delays
+--------------------------
+
+``make NAME-gate-sim THREADS=4 GATE_SIM_JOBS=7`` for the six layouts one after another, from 03:22 to 03:39 UTC on 27 December, each set of fourteen runs on seven simulations side by side. Every run passed, and no timing-check violation was counted outside the synchronizers' first flops and the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Runs passed
+     - Violations counted
+     - At the synchronizers' first flops, SS / FF
+     - At the first clock edge, SS / FF
+     - Set time
+   * - base
+     - 14 of 14
+     - 0
+     - 71 / 38
+     - 294 / 0
+     - 184 s
+   * - 1.0 GHz revision
+     - 14 of 14
+     - 0
+     - 0 / 0
+     - 468 / 0
+     - 169 s
+   * - 1.05 GHz revision
+     - 14 of 14
+     - 0
+     - 99 / 44
+     - 390 / 0
+     - 177 s
+   * - compact derivative
+     - 14 of 14
+     - 0
+     - 68 / 44
+     - 402 / 0
+     - 152 s
+   * - metal revision
+     - 14 of 14
+     - 0
+     - 66 / 48
+     - 396 / 0
+     - 166 s
+   * - second stepping
+     - 14 of 14
+     - 0
+     - 0 / 0
+     - 2,988 / 0
+     - 157 s
+
+The 1.0 GHz revision and the stepping run ``clk_core`` at exactly a fifth of the register clock's 5 ns, so the two clocks keep one phase and the synchronizers' inputs never change inside a check window. At 1041.6 and 952.4 ps the phase drifts, and the request synchronizer's first flop takes setup and hold violations in most runs, the core reset synchronizer's once or twice a layout. The violations at the first clock edge come 0.39 to 0.53 ns after time zero, at flops and clock gates whose inputs are still settling from the start state.
+
+Each run's result line, from the base's summary (``build/gate_sim/base/runs/summary.txt``); the other layouts give the same beat counts, or those of their own revision and period:
+
+.. code-block:: text
+
+   corner run        result seconds counted synchronizers first edge  line
+   SS     reset_core pass        42       0            19         49  224 operand beats and 2 blocks checked, 672 beats accepted in 13824 clk_core cycles
+   SS     reset_reg  pass        10       0             6         49  128 operand beats and 2 blocks checked, 148 beats accepted in 6991 clk_core cycles
+   SS     reset_both pass        21       0             7         49  308 operand beats and 3 blocks checked, 408 beats accepted in 7955 clk_core cycles
+   SS     regport    pass        10       0            26         49  20 operand beats and 4 blocks checked, 37 beats accepted in 15849 clk_core cycles
+   SS     control    pass        35       0             6         49  1266 operand beats and 13 blocks checked, 1223 beats accepted in 6434 clk_core cycles
+   SS     workload   pass       146       0             7         49  6688 operand beats and 70 blocks checked, 6688 beats accepted in 11683 clk_core cycles
+   SS     scan       pass        90       0             0          0  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   FF     workload   pass       141       0             0          0  6688 operand beats and 70 blocks checked, 6688 beats accepted in 11683 clk_core cycles
+
+No run was shortened: the longest, ``workload`` at SS, took 114 to 146 s.
+
+The mean insertion delays that place the clocks come from the SDF writer's timer (``build/gate_sim/NAME/slow_arrivals.txt`` and ``fast_arrivals.txt``, integration notes, section Gate-level simulation). The start state split 730 flops unknown and 11,408 random in the base and its two revisions, and 730 and 11,462 in the three layouts of the compact outline, whose 54 spare flops start random.
+
+An earlier form of the start-state models, which chose the start value through a parameter and a generate block in every flop model, passed the base's fourteen runs too, but ran about 3.5 times slower (``control`` at SS in 113 s against 32 s), and was replaced before the runs above.
+
+Faults seen failing
+-------------------
+
+``signoff run signoff/rebun_tlp.toml --only faults --out build/signoff_faults`` planted each of the base's faults in a copy of the project and ran its command there and on a clean copy: 9 of 9 caught, in 67 s.
+
+.. code-block:: text
+
+   gate_sim_late_path:   plant: 954.8 ps added to the wire into u_register_port.u_request_sync.data_out$_DFF_P_/D, which now arrives at 1291.6 ps
+                         SS     regport    FAIL         8     970            26         49
+                             setup violation at u_register_port.u_request_sync.data_out, 4.675 ns
+   gate_sim_short_path:  plant: 4 delays from u_tile_store.bank[7].u_bank_memory.write_address_pin[0]$_DFF_P_/CLK to u_tile_store.bank[7].u_bank_memory.u_macro/waddr_in[0] set to zero
+                         FF     control    FAIL        26      93             2          2
+                             hold violation at u_tile_store.bank[7].u_bank_memory.u_macro, 1518.699 ns
+   gate_sim_synchronizer_missing:  plant: the line of u_register_port.u_request_sync.first_stage taken out of tests/gate_sim/synchronizers.txt
+                         SS     regport    FAIL         8      26             0         49
+                             setup violation at u_register_port.u_request_sync.first_stage, 182.868 ns
+
+The late path's wire was lengthened so that its data reach the middle of the setup window one period late: the timer, without derate, gives the path's arrival at 336.8 ps, the capture clock at 261.8 ps and a setup time of 24.3 ps (``scripts/gate_sim/fault_path.tcl``). The short path was the shortest into any SRAM input at FF, with a hold slack of 19.4 ps without derate or uncertainty; cut to no delay, it broke both the SRAM's typical hold check of 50 ps and the hold of a flop of the same launch. The trace script's own check (``make x-trace-check``, in ``make ci``) passes on its two-flop netlist, and the script exited 2 on a dump without the named scope.
+
+Left open
+---------
+
+* Release 1.5 is not declared. It needs a clean-checkout run of ``make signoff SIGNOFF_FLAGS=--record`` with the gate-level runs among the own checks, the six DEF hashes of record r014, and then the release run of each configuration, one at a time.
+* The runs use one random start (seed 1), the SRAM's typical figures at both corners, and the SDF's delays without derate or uncertainty, and they do not exercise the port budgets' minimum delays (verification plan, section Gate-level simulation).
+* The bench's power-up core reset is shorter than the specification's minimum, so in every run but ``reset_both`` an access can start from the request synchronizer's start state. The bench is locked.
+* ``scripts/x_trace.py`` enumerates a cone only up to a set number of unknown sources (22 by default); on the stepping, 18 lane datapath flops with 25 to 31 sources before 12.5 ns were not enumerated.
+* The router's SDF leaves out the full adders' arcs from ``CON`` to ``SN`` (13,951 to 16,583 a layout), whose outputs take their delays from the arcs of their inputs.
