@@ -366,7 +366,7 @@ Clocks and port timing
 
 The bench drives every input and samples every output on the falling edges of its own clocks. The harness (``tests/gate_sim/gate_sim_clocks.sv``) gives the block's clock ports the bench's clocks advanced by the mean insertion delay of the tree at the run's corner, that is the mean arrival at every register and SRAM clock pin that the timer gives without derate. The registers' mean clock edge then falls on the bench's rising edge, as in the zero-delay runs, and the bench drives and samples half a period plus the mean insertion delay after each edge at the clock ports (262 ps at SS and 165 ps at FF for ``clk_core`` of the base, 89 and 54 ps for ``clk_reg``). The edges stay ideal at the ports, and the tree's delays come from the SDF. The advance is a transport delay of one period less the insertion delay, and the first cycle is drawn ahead of the bench's first edge, so the block sees as many clock edges in each reset as in the zero-delay runs.
 
-The port budgets of the interface specification are counted from the registers' mean clock edge. A bench that drives and samples at one instant cannot sit inside both budgets of a port, because an input that may arrive 0.40 of a period after the edge and an output that is valid only 0.50 after it leave no instant that serves both. The runs take half a period, which is stricter than the budget on one side of each port and never looser.
+The port budgets of the interface specification are counted from the registers' mean clock edge. A bench that drives and samples at one instant cannot sit inside both budgets of the stream, register and scan ports, because there the input budget ends (0.40 or 0.45 of a period after the edge) before the output budget begins (0.60 or 0.55), and only the operand port's budgets meet, at half a period. The runs take half a period, which is stricter than the budget on one side of each of the other ports and never looser.
 
 .. list-table::
    :header-rows: 1

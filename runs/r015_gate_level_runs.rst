@@ -153,6 +153,95 @@ Each run's result line, from the base's summary (``build/gate_sim/base/runs/summ
 
 No run was shortened: the longest, ``workload`` at SS, took 114 to 146 s.
 
+The result line of every run (``build/gate_sim/NAME/runs/summary.txt``, shortened: operand beats checked, blocks, beats accepted and ``clk_core`` cycles, or the scan shift's result):
+
+.. code-block:: text
+
+   base      SS reset_core pass   42 s  224 beats, 2 blocks, 672 accepted, 13824 cycles
+   base      SS reset_reg  pass   10 s  128 beats, 2 blocks, 148 accepted, 6991 cycles
+   base      SS reset_both pass   21 s  308 beats, 3 blocks, 408 accepted, 7955 cycles
+   base      SS regport    pass   10 s  20 beats, 4 blocks, 37 accepted, 15849 cycles
+   base      SS control    pass   35 s  1266 beats, 13 blocks, 1223 accepted, 6434 cycles
+   base      SS workload   pass  146 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   base      SS scan       pass   90 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   base      FF reset_core pass   37 s  224 beats, 2 blocks, 672 accepted, 13824 cycles
+   base      FF reset_reg  pass   10 s  128 beats, 2 blocks, 148 accepted, 6991 cycles
+   base      FF reset_both pass   21 s  308 beats, 3 blocks, 408 accepted, 7955 cycles
+   base      FF regport    pass    9 s  20 beats, 4 blocks, 37 accepted, 15849 cycles
+   base      FF control    pass   31 s  1266 beats, 13 blocks, 1223 accepted, 6434 cycles
+   base      FF workload   pass  141 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   base      FF scan       pass   90 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   eco       SS reset_core pass   44 s  221 beats, 2 blocks, 672 accepted, 14704 cycles
+   eco       SS reset_reg  pass   12 s  128 beats, 2 blocks, 148 accepted, 7279 cycles
+   eco       SS reset_both pass   20 s  304 beats, 3 blocks, 408 accepted, 8229 cycles
+   eco       SS regport    pass   11 s  20 beats, 4 blocks, 37 accepted, 16514 cycles
+   eco       SS control    pass   35 s  1268 beats, 13 blocks, 1231 accepted, 6554 cycles
+   eco       SS workload   pass  138 s  6688 beats, 70 blocks, 6688 accepted, 11869 cycles
+   eco       SS scan       pass   88 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   eco       FF reset_core pass   42 s  221 beats, 2 blocks, 672 accepted, 14704 cycles
+   eco       FF reset_reg  pass    9 s  128 beats, 2 blocks, 148 accepted, 7279 cycles
+   eco       FF reset_both pass   22 s  304 beats, 3 blocks, 408 accepted, 8229 cycles
+   eco       FF regport    pass    8 s  20 beats, 4 blocks, 37 accepted, 16514 cycles
+   eco       FF control    pass   35 s  1268 beats, 13 blocks, 1231 accepted, 6554 cycles
+   eco       FF workload   pass  127 s  6688 beats, 70 blocks, 6688 accepted, 11869 cycles
+   eco       FF scan       pass   74 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   fast      SS reset_core pass   42 s  215 beats, 2 blocks, 672 accepted, 15555 cycles
+   fast      SS reset_reg  pass   13 s  128 beats, 2 blocks, 148 accepted, 7603 cycles
+   fast      SS reset_both pass   23 s  306 beats, 3 blocks, 408 accepted, 8570 cycles
+   fast      SS regport    pass   12 s  20 beats, 4 blocks, 37 accepted, 17314 cycles
+   fast      SS control    pass   33 s  1268 beats, 13 blocks, 1230 accepted, 6753 cycles
+   fast      SS workload   pass  141 s  6688 beats, 70 blocks, 6688 accepted, 12099 cycles
+   fast      SS scan       pass   91 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   fast      FF reset_core pass   38 s  215 beats, 2 blocks, 672 accepted, 15555 cycles
+   fast      FF reset_reg  pass   10 s  128 beats, 2 blocks, 148 accepted, 7603 cycles
+   fast      FF reset_both pass   20 s  306 beats, 3 blocks, 408 accepted, 8570 cycles
+   fast      FF regport    pass    8 s  20 beats, 4 blocks, 37 accepted, 17314 cycles
+   fast      FF control    pass   33 s  1268 beats, 13 blocks, 1230 accepted, 6753 cycles
+   fast      FF workload   pass  135 s  6688 beats, 70 blocks, 6688 accepted, 12099 cycles
+   fast      FF scan       pass   77 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   compact   SS reset_core pass   36 s  224 beats, 2 blocks, 672 accepted, 13824 cycles
+   compact   SS reset_reg  pass   10 s  128 beats, 2 blocks, 148 accepted, 6991 cycles
+   compact   SS reset_both pass   20 s  308 beats, 3 blocks, 408 accepted, 7955 cycles
+   compact   SS regport    pass    9 s  20 beats, 4 blocks, 37 accepted, 15849 cycles
+   compact   SS control    pass   30 s  1266 beats, 13 blocks, 1223 accepted, 6434 cycles
+   compact   SS workload   pass  123 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   compact   SS scan       pass   76 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   compact   FF reset_core pass   32 s  224 beats, 2 blocks, 672 accepted, 13824 cycles
+   compact   FF reset_reg  pass   10 s  128 beats, 2 blocks, 148 accepted, 6991 cycles
+   compact   FF reset_both pass   15 s  308 beats, 3 blocks, 408 accepted, 7955 cycles
+   compact   FF regport    pass    7 s  20 beats, 4 blocks, 37 accepted, 15849 cycles
+   compact   FF control    pass   28 s  1266 beats, 13 blocks, 1223 accepted, 6434 cycles
+   compact   FF workload   pass  117 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   compact   FF scan       pass   61 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   metal     SS reset_core pass   33 s  227 beats, 2 blocks, 648 accepted, 13828 cycles
+   metal     SS reset_reg  pass    9 s  128 beats, 2 blocks, 128 accepted, 6991 cycles
+   metal     SS reset_both pass   17 s  308 beats, 3 blocks, 384 accepted, 7955 cycles
+   metal     SS regport    pass    9 s  20 beats, 4 blocks, 25 accepted, 15849 cycles
+   metal     SS control    pass   29 s  1266 beats, 13 blocks, 1222 accepted, 6439 cycles
+   metal     SS workload   pass  136 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   metal     SS scan       pass   78 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   metal     FF reset_core pass   32 s  227 beats, 2 blocks, 648 accepted, 13828 cycles
+   metal     FF reset_reg  pass    7 s  128 beats, 2 blocks, 128 accepted, 6991 cycles
+   metal     FF reset_both pass   16 s  308 beats, 3 blocks, 384 accepted, 7955 cycles
+   metal     FF regport    pass    8 s  20 beats, 4 blocks, 25 accepted, 15849 cycles
+   metal     FF control    pass   26 s  1266 beats, 13 blocks, 1222 accepted, 6439 cycles
+   metal     FF workload   pass  128 s  6688 beats, 70 blocks, 6688 accepted, 11683 cycles
+   metal     FF scan       pass   65 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   stepping2 SS reset_core pass   36 s  223 beats, 2 blocks, 648 accepted, 14704 cycles
+   stepping2 SS reset_reg  pass    9 s  128 beats, 2 blocks, 128 accepted, 7279 cycles
+   stepping2 SS reset_both pass   24 s  304 beats, 3 blocks, 384 accepted, 8229 cycles
+   stepping2 SS regport    pass   10 s  20 beats, 4 blocks, 25 accepted, 16514 cycles
+   stepping2 SS control    pass   36 s  1266 beats, 13 blocks, 1217 accepted, 6589 cycles
+   stepping2 SS workload   pass  143 s  6688 beats, 70 blocks, 6688 accepted, 11869 cycles
+   stepping2 SS scan       pass   80 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+   stepping2 FF reset_core pass   40 s  223 beats, 2 blocks, 648 accepted, 14704 cycles
+   stepping2 FF reset_reg  pass    9 s  128 beats, 2 blocks, 128 accepted, 7279 cycles
+   stepping2 FF reset_both pass   18 s  304 beats, 3 blocks, 384 accepted, 8229 cycles
+   stepping2 FF regport    pass   10 s  20 beats, 4 blocks, 25 accepted, 16514 cycles
+   stepping2 FF control    pass   33 s  1266 beats, 13 blocks, 1217 accepted, 6589 cycles
+   stepping2 FF workload   pass  114 s  6688 beats, 70 blocks, 6688 accepted, 11869 cycles
+   stepping2 FF scan       pass   71 s  scan-sim PASS: 12 chains, 12134 flops, 3860 bits compared, 0 mismatches, 0 unknown, 1416 clk_core and 406 clk_reg cycles
+
 The mean insertion delays that place the clocks come from the SDF writer's timer (``build/gate_sim/NAME/slow_arrivals.txt`` and ``fast_arrivals.txt``, integration notes, section Gate-level simulation). The start state split 730 flops unknown and 11,408 random in the base and its two revisions, and 730 and 11,462 in the three layouts of the compact outline, whose 54 spare flops start random.
 
 An earlier form of the start-state models, which chose the start value through a parameter and a generate block in every flop model, passed the base's fourteen runs too, but ran about 3.5 times slower (``control`` at SS in 113 s against 32 s), and was replaced before the runs above.
