@@ -263,7 +263,7 @@ Faults seen failing
                          SS     regport    FAIL         8      26             0         49
                              setup violation at u_register_port.u_request_sync.first_stage, 182.868 ns
 
-The late path's wire was lengthened so that its data reach the middle of the setup window one period late: the timer, without derate, gives the path's arrival at 336.8 ps, the capture clock at 261.8 ps and a setup time of 24.3 ps (``scripts/gate_sim/fault_path.tcl``). The short path was the shortest into any SRAM input at FF, with a hold slack of 19.4 ps without derate or uncertainty; cut to no delay, it broke both the SRAM's typical hold check of 50 ps and the hold of a flop of the same launch. The trace script's own check (``make x-trace-check``, in ``make ci``) passes on its two-flop netlist, and the script exited 2 on a dump without the named scope.
+The late path's wire was lengthened so that its data reach the middle of the setup window one period late: the timer, without derate, gives the path's arrival at 336.8 ps, the capture clock at 261.8 ps and a setup time of 24.3 ps (``scripts/gate_sim/fault_path.tcl``). The short path was the shortest into any SRAM input at FF, with a hold slack of 19.4 ps without derate or uncertainty; cut to no delay, it broke both the SRAM's typical hold check of 50 ps and the hold of a flop of the same launch. The trace script's own check (``make x-trace-check``, in ``make ci``) passes on its two-flop netlist, and the script exited 2 on a dump without the named scope. The reader of the simulator's summaries (``tools/timing_report.py``) failed on a copy of the base's SS ``regport`` log whose SDF summary counted 3 cells not found (``is not wholly annotated``), and on a copy of its violation report with one row taken out (``holds 74 violations, the log counts 75``). During the first runs, the start-state script failed on the base's netlist while its name rule still missed the flops' ``$_DFF_P_`` ending (``12134 flops match no RTL register``).
 
 Left open
 ---------
