@@ -146,7 +146,7 @@ The targets that serve every layout are these.
    * - ``make NAME-gate-sim-unknown``
      - the same layout's ``reset_both`` and ``workload`` runs from a start in which every flop is unknown, which is not a check
    * - ``make stepping2-x-trace``, ``metal-x-trace``, ``base-x-trace``
-     - the bench's ``control`` run at 1.0 ns from an all-unknown start at zero delay, with the cells and flops that the simulator leaves unknown although their function is settled
+     - the bench's ``workload`` run (``control`` for the metal revision) at 1.0 ns from an all-unknown start at zero delay, with the cells and flops that the simulator leaves unknown although their function is settled
 
 ``make signoff`` builds the six layouts to GDS and runs the whole sign-off of each with the project's own checks. Every layout takes the clock tree check at every corner and mode, the SLVT share, the power of each SRAM, the scan shift and four-state runs on the routed netlist, and the gate-level runs with extracted delays at SS and FF (``make NAME-gate-sim``, section Gate-level simulation), which take about three minutes a layout. Before the first sign-off run it writes the base's SDF files, into which the sign-off faults of the gate-level runs plant their bad delays. The other own checks depend on the layout.
 

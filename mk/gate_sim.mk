@@ -101,8 +101,8 @@ base-gate-sim-short:
 	  $(call run_layout,scripts/gate_sim/fault_path.tcl,$(GATE_SIM)/base/faults/short.log)
 	python3 tests/faults/plant.py sdf-short $(GATE_SIM)/base/start_fast.sdf --path $(GATE_SIM)/base/faults/short.json
 
-# the unknown of revision 2's register file traced: the bench's control run from an all-X start at zero delay, with a
-# value dump, and every cell or flop that the simulator leaves unknown although its function is settled
+# the unknown of revision 2's register file traced: a run of the bench from an all-X start at zero delay, with a value
+# dump, and every cell or flop that the simulator leaves unknown although its function is settled
 X_TRACE_LIBRARIES := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_TT_*.lib*)) $(LIB_DIR)/fakeregfile_128x64.lib
 define x_trace_layout
 .PHONY: $(1)-x-trace
@@ -111,16 +111,17 @@ $(1)-x-trace: $(GATE_SIM_KIT_MODELS)
 	rm -rf $(GATE_SIM)/$(1)/x_trace && mkdir -p $(GATE_SIM)/$(1)/x_trace
 	printf '%s\n' $$(abspath $(SIM_MACRO_MODELS) $(GATE_SIM_KIT_MODELS) $(2).v $(GATE_SIM_BENCH)) > $(GATE_SIM)/$(1)/x_trace/files.f
 	cd $(GATE_SIM)/$(1)/x_trace && $$(call four_state_dump_sim,files.f,rebun_tlp_tb,run.vcd) $(addprefix +define+,$(4)) \
-	  +test=control +period_ns=$(3) > simulation.log 2>&1; grep -m1 -E '^(ERROR|BENCH)' simulation.log || true
+	  +test=$(6) +period_ns=$(3) > simulation.log 2>&1; grep -m1 -E '^(ERROR|BENCH)' simulation.log || true
 	python3 scripts/x_trace.py --netlist $(2).v --liberty $(X_TRACE_LIBRARIES) --dump $(GATE_SIM)/$(1)/x_trace/run.vcd \
 	  --scope rebun_tlp_tb.dut --flops u_register_file.enable --count 1 --sources $(5) > $(GATE_SIM)/$(1)/x_trace/trace.txt; \
 	  status=$$$$?; head -40 $(GATE_SIM)/$(1)/x_trace/trace.txt; exit $$$$status
 endef
-# one layout: name, final files' stem, period in ns, defines, most unknown sources of a cone to enumerate
-# the base and the metal revision pass from an all-X start at their own period, so they are traced at 1.0 ns
-$(eval $(call x_trace_layout,stepping2,build/stepping2/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,22))
-$(eval $(call x_trace_layout,metal,build/compact_metal/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,26))
-$(eval $(call x_trace_layout,base,build/final/rebun_tlp,1.0,,22))
+# one layout: name, final files' stem, period in ns, defines, most unknown sources of a cone to enumerate, bench run
+# the base and the metal revision pass from an all-X start at their own period, so they are traced at 1.0 ns; the metal
+# revision's workload there fails only after 7.8 us, so its shorter control run is traced
+$(eval $(call x_trace_layout,stepping2,build/stepping2/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,22,workload))
+$(eval $(call x_trace_layout,metal,build/compact_metal/final/rebun_tlp,1.0,REBUN_TLP_REVISION_2,26,control))
+$(eval $(call x_trace_layout,base,build/final/rebun_tlp,1.0,,22,workload))
 
 # the trace script on a two-flop netlist whose dump holds one pessimistic flop and one pessimistic cell
 .PHONY: x-trace-check

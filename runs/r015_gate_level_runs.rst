@@ -6,7 +6,7 @@ This record covers the first gate-level runs of the six released layouts with th
 Unknown enable
 --------------
 
-``make stepping2-x-trace`` runs the bench's ``control`` test on the stepping's final netlist at 1.0 ns with zero delay, every flop and the SRAM contents unknown at the start, and a value dump of the design. The bench fails at 17 ns (``s_axis_tready or operand_valid unknown``). ``scripts/x_trace.py`` then checks every cell's Liberty function against its known inputs, and the next state of every flop that loses a known state over every value of the unknown sources of its cone. Over the whole run (``python3 scripts/x_trace.py`` on the run's dump with ``--count 10``) it finds no cell that the simulator leaves unknown while its function of its known inputs is constant, and one flop whose next state is settled but which takes an unknown. After it 227 flops take a real unknown, and the cones of 18 lane datapath flops, with 25 to 31 unknown sources before 12.5 ns, were too wide to enumerate (the script exits 1 above 22 sources).
+``make stepping2-x-trace`` runs the bench's ``workload`` test on the stepping's final netlist at 1.0 ns with zero delay, every flop and the SRAM contents unknown at the start, and a value dump of the design. The bench fails at 17 ns (``s_axis_tready or operand_valid unknown``). ``scripts/x_trace.py`` then checks every cell's Liberty function against its known inputs, and the next state of every flop that loses a known state over every value of the unknown sources of its cone. Over the whole run, which the bench ends at 56 ns (``python3 scripts/x_trace.py`` on the run's dump with ``--count 10``; the ``control`` run, whose power-up is the same, gives the same listing), it finds no cell that the simulator leaves unknown while its function of its known inputs is constant, and one flop whose next state is settled but which takes an unknown. After it 227 flops take a real unknown, and the cones of 18 lane datapath flops, with 25 to 31 unknown sources before 12.5 ns, were too wide to enumerate (the script exits 1 above 22 sources).
 
 The first point at which the simulator loses a settled value is therefore a flop, not a single cell. At 14,500 ps ``u_register_file.enable$_DFFE_PP_`` (``SDFHx1_ASAP7_75t_L``) takes an unknown state, although each of the 2\ :sup:`20` values of the 20 unknown sources of its cone gives ``QN`` = 1, that is ``enable`` = 0.
 
@@ -41,7 +41,7 @@ An access starts at all because the core leaves reset before the register port's
 
 The bench's power-up holds ``rst_core_n`` for 12 cycles and 0.2 ns (12.2 ns at 1.0 ns), shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock), which is there so that a request level left by power-up cannot start an access.
 
-The other layouts were traced the same way at 1.0 ns, since the base and the metal revision pass from an all-unknown start at their own period of 1041.6 ps (section All-unknown runs). In the base (``make base-x-trace``, revision 1) the bench fails at 17 ns as well, but the trace finds no cell or flop left unknown against its function up to the run's end at 56 ns: ``enable`` takes a real unknown at 14,500 ps. The AO32 cell that selects its next state takes the same 20 sources, but ``request_wdata[0]`` reaches only its data inputs, since revision 1 has no refusal term, so the unknown access would set ``enable`` if the bit were 1. In the metal revision (``make metal-x-trace``), whose spare-cell patch gives ``enable`` its own load path, ``enable`` keeps its 0 at 14.5 ns, but the unknown access leaves ``GEOMETRY`` unknown, and the bench's enable write at 210.5 ns then gives ``enable`` a real unknown over 24 sources (``--sources 26``). The bench fails at 213 ns, and again no cell or flop is left unknown against its function. Revision 1 therefore escapes at 1041.6 ps by the phase of the reset's end, at which ``u_request_sync.data_out`` is already known, and not by its structure. The structural difference in the stepping is revision 2's refusal term alone.
+The other layouts were traced the same way at 1.0 ns, since the base and the metal revision pass from an all-unknown start at their own period of 1041.6 ps (section All-unknown runs). In the base (``make base-x-trace``, revision 1, ``workload``) the bench fails at 17 ns as well, but the trace finds no cell or flop left unknown against its function up to the run's end at 56 ns: ``enable`` takes a real unknown at 14,500 ps. The AO32 cell that selects its next state (``_078351_``, printed with the trace script's functions from the same dump at 14,000 ps) takes the same 20 sources, but ``request_wdata[0]`` reaches only its data inputs A2 and A3, since revision 1 has no refusal term, so the unknown access would set ``enable`` if the bit were 1. In the metal revision (``make metal-x-trace``, ``control``, since its ``workload`` at 1.0 ns fails only at 7.8 us with ``STATUS`` unknown, a dump too long to trace), whose spare-cell patch gives ``enable`` its own load path, ``enable`` keeps its 0 at 14.5 ns, but the unknown access leaves ``GEOMETRY`` unknown (``u_register_file.width[0]`` is unknown from 14.5 ns in the same dump), and the bench's enable write at 210.5 ns then gives ``enable`` a real unknown over 24 sources (``--sources 26``). The bench fails at 213 ns, and again no cell or flop is left unknown against its function. Revision 1 therefore escapes at 1041.6 ps by the phase of the reset's end, at which ``u_request_sync.data_out`` is already known, and not by its structure. The structural difference in the stepping is revision 2's refusal term alone.
 
 Decision: the stepping's unknown ``enable`` is pessimism of the simulator, not a fault of the design. A reset of the specified minimum length leaves no register or port unknown: ``reset_both``, which powers up at exactly the minimum lengths, passes from an all-unknown start on every layout, with the extracted delays at SS and FF (section All-unknown runs). The runs that fail from an all-unknown start do so after the bench's shorter power-up reset. With the start state of the verification plan (section Start state), in which the registers without a reset start random and those with a reset start unknown, every run passes on every layout (section Runs with extracted delays). That set-up and the reasons for it stand in the integration notes, section Gate-level simulation.
 
