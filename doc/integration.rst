@@ -164,7 +164,7 @@ The targets that serve every layout are these.
    * - second stepping
      - the floorplan and spare checks of the derivative, equivalence of the routed netlist with the stepping's synthesis and of that synthesis with revision 2's RTL, and the leakage at SS, TT and FF
 
-After the six sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the six sign-off runs. The metal revision's run takes 30 to 38 minutes (records r013 and r014), most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout with ``THREADS=8`` took 121 minutes on 15 cores (record r014).
+After the six sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the six sign-off runs. The metal revision's run takes 30 to 38 minutes (records r013 and r014), most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout with ``THREADS=8`` took 121 minutes on 15 cores (record r014), and 175 minutes with the gate-level runs and their faults (record r015).
 
 Release 1.3 was signed off from a clean checkout of commit 071f9be beside the locked limits (record r012). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all five layouts, and the own checks, the parent check of every layout in both modes and the survivors' proofs passed. ``signoff run --release`` then gave SIGNOFF PASS for each of the five with nothing open, and ``tb/pending`` lists nothing. The four layouts of release 1.2 rebuild with its DEF, netlist, database and SPEF byte for byte, and with GDS files that differ only in their dates. The figures of the targets table in ``README.rst`` come from the runs of commit 071f9be, and records r011 and r012 give the same figures for the four released layouts. The derivative's setup slack at 1000 ps is the exception, which ``make compact-probe-1000`` gave at commit 9a7889e.
 

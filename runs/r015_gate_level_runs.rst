@@ -1,7 +1,7 @@
 r015: gate-level runs with extracted delays, and the unknown enable of revision 2
 =================================================================================
 
-This record covers the first gate-level runs of the six released layouts with the delays of their extracted parasitics, which are now among each layout's own checks (verification plan, section Gate-level simulation), and the trace of the unknown that the simulator keeps in the register file of revision 2's netlists from an all-unknown start. No layout changed. On this machine (15 cores, 47 GB) the six layouts were rebuilt from commit 0a86c8e with the final DEF hashes of record r014 (06f02234dec9, 931e329b23aa, 2f454762d33f, e1b49e7b9a82, 043be8222191, dd921b14f950), and every run below was made on those builds with the scripts of commit b0ca8cc.
+This record covers the first gate-level runs of the six released layouts with the delays of their extracted parasitics, which are now among each layout's own checks (verification plan, section Gate-level simulation), and the trace of the unknown that the simulator keeps in the register file of revision 2's netlists from an all-unknown start. No layout changed. On this machine (15 cores, 47 GB) the six layouts were rebuilt from commit 0a86c8e with the final DEF hashes of record r014 (06f02234dec9, 931e329b23aa, 2f454762d33f, e1b49e7b9a82, 043be8222191, dd921b14f950), and the runs below were made on those builds, the gate-level runs and faults with the scripts of commit b0ca8cc and the traces with those of commit 390c213.
 
 Unknown enable
 --------------
@@ -265,10 +265,65 @@ Faults seen failing
 
 The late path's wire was lengthened so that its data reach the middle of the setup window one period late: the timer, without derate, gives the path's arrival at 336.8 ps, the capture clock at 261.8 ps and a setup time of 24.3 ps (``scripts/gate_sim/fault_path.tcl``). The short path was the shortest into any SRAM input at FF, with a hold slack of 19.4 ps without derate or uncertainty; cut to no delay, it broke both the SRAM's typical hold check of 50 ps and the hold of a flop of the same launch. The trace script's own check (``make x-trace-check``, in ``make ci``) passes on its two-flop netlist, and the script exited 2 on a dump without the named scope. The reader of the simulator's summaries (``tools/timing_report.py``) failed on a copy of the base's SS ``regport`` log whose SDF summary counted 3 cells not found (``is not wholly annotated``), and on a copy of its violation report with one row taken out (``holds 74 violations, the log counts 75``). During the first runs, the start-state script failed on the base's netlist while its name rule still missed the flops' ``$_DFF_P_`` ending (``12134 flops match no RTL register``).
 
+Clean-checkout run
+------------------
+
+A clean clone of commit b0ca8cc in the project's parent folder, beside the locked limits, with ``build/`` empty, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 03:49 to 06:44 UTC: 19 of 19 steps passed in 175 minutes, with every layout's gate-level runs among its own checks. The commits after b0ca8cc change documents, the trace targets and the trace script's report only. Every sign-off run compared the lock.
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_stepping2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   gate-sim base PASS: 14 runs (228 s)
+   gate-sim eco PASS: 14 runs (185 s)
+   gate-sim fast PASS: 14 runs (185 s)
+   gate-sim compact PASS: 14 runs (190 s)
+   gate-sim metal PASS: 14 runs (218 s)
+   gate-sim stepping2 PASS: 14 runs (197 s)
+   19 passed, 0 failed
+
+.. list-table:: Steps of the clean-checkout run (seconds)
+   :header-rows: 1
+
+   * - Step
+     - Sign-off
+     - Own checks
+     - Faults caught
+   * - base
+     - 1,152
+     - 236 (gate-level runs)
+     - 9 of 9
+   * - 1.0 GHz revision
+     - 1,173
+     - 219
+     - 13 of 13
+   * - 1.05 GHz revision
+     - 991
+     - 211
+     - 13 of 13
+   * - compact derivative
+     - 987
+     - 224
+     - 10 of 10
+   * - metal revision
+     - 2,104
+     - 473
+     - 11 of 11
+   * - second stepping
+     - 1,099
+     - 254
+     - 10 of 10
+
+The parent check of every layout in both modes took 282 s and the survivors' proofs 500 s. After the run ``git status`` in the clone was clean, so the sign-off rows that ``--record`` writes to ``runs/signoff.csv`` came out equal to the committed ones, and the six final DEF files have the hashes of record r014. The release runs of the six configurations, one at a time, were not made in this session, so release 1.5 is not declared.
+
 Left open
 ---------
 
-* Release 1.5 is not declared. It needs a clean-checkout run of ``make signoff SIGNOFF_FLAGS=--record`` with the gate-level runs among the own checks, the six DEF hashes of record r014, and then the release run of each configuration, one at a time.
+* Release 1.5 is not declared. The clean-checkout run above passed with the six DEF hashes of record r014, and the release run of each configuration, one at a time, is still to be made.
 * The runs use one random start (seed 1), the SRAM's typical figures at both corners, and the SDF's delays without derate or uncertainty, and they do not exercise the port budgets' minimum delays (verification plan, section Gate-level simulation).
 * The bench's power-up core reset is shorter than the specification's minimum, so in every run but ``reset_both`` an access can start from the request synchronizer's start state. The bench is locked.
 * ``scripts/x_trace.py`` enumerates a cone only up to a set number of unknown sources (22 by default); on the stepping, 18 lane datapath flops with 25 to 31 sources before 12.5 ns were not enumerated.
