@@ -318,12 +318,28 @@ A clean clone of commit b0ca8cc in the project's parent folder, beside the locke
      - 254
      - 10 of 10
 
-The parent check of every layout in both modes took 282 s and the survivors' proofs 500 s. After the run ``git status`` in the clone was clean, so the sign-off rows that ``--record`` writes to ``runs/signoff.csv`` came out equal to the committed ones, and the six final DEF files have the hashes of record r014. The release runs of the six configurations, one at a time, were not made in this session, so release 1.5 is not declared.
+The parent check of every layout in both modes took 282 s and the survivors' proofs 500 s. After the run ``git status`` in the clone was clean, so the sign-off rows that ``--record`` writes to ``runs/signoff.csv`` came out equal to the committed ones, and the six final DEF files have the hashes of record r014. Then ``signoff run --release`` ran in the same clone on the first configurations, one at a time, each with its own output folder. The runs of the compact derivative, the metal revision and the second stepping did not fit in the session, so release 1.5 is not declared.
+
+.. list-table:: Release runs at commit b0ca8cc
+   :header-rows: 1
+
+   * - Configuration
+     - Time (UTC)
+     - Result
+   * - ``signoff/rebun_tlp.toml``
+     - 06:45 to 07:07
+     - SIGNOFF PASS, 30 passed (record 19 of 19 compared, faults 9 of 9), nothing open
+   * - ``signoff/rebun_tlp_eco.toml``
+     - 07:08 to 07:26
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 13 of 13), nothing open
+   * - ``signoff/rebun_tlp_fast.toml``
+     - 07:27 to 07:45
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 13 of 13), nothing open
 
 Left open
 ---------
 
-* Release 1.5 is not declared. The clean-checkout run above passed with the six DEF hashes of record r014, and the release run of each configuration, one at a time, is still to be made.
+* Release 1.5 is not declared. The clean-checkout run above passed with the six DEF hashes of record r014, and the release runs of the compact derivative, the metal revision and the second stepping are still to be made at the same commit.
 * The runs use one random start (seed 1), the SRAM's typical figures at both corners, and the SDF's delays without derate or uncertainty, and they do not exercise the port budgets' minimum delays (verification plan, section Gate-level simulation).
 * The bench's power-up core reset is shorter than the specification's minimum, so in every run but ``reset_both`` an access can start from the request synchronizer's start state. The bench is locked.
 * ``scripts/x_trace.py`` enumerates a cone only up to a set number of unknown sources (22 by default); on the stepping, 18 lane datapath flops with 25 to 31 sources before 12.5 ns were not enumerated.
