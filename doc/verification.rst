@@ -440,9 +440,9 @@ Not checked by the gate-level runs:
 * the SRAM at figures other than its typical ones
 * the arcs of the full adders that run from the output ``CON`` to the output ``SN`` (13,951 to 16,583 of them, by layout), which the SDF leaves out because a Verilog specify path cannot start at an output. The arcs from the inputs to ``SN`` are in the file, and they set ``SN``'s delay.
 * register clock periods other than 5 ns
-* random starts other than seed 1
+* random starts other than seed 1 (seeds 2 and 3 were run once on all six layouts and passed, record r015, but are not among the own checks)
 
-The bench's power-up holds ``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, which is shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock). The core then leaves reset while the request synchronizer still carries the request level's power-up state, and an access can start from it. With seed 1 no run shows an unknown from it, but a random start whose held address and data would change a register, if the access were taken, would show it as a real unknown. Only ``reset_both`` powers up at the specified minimum, and it passes from an all-unknown start on every layout (record r015). The bench is locked, so this weakness is listed here.
+The bench's power-up holds ``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, which is shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock). The core then leaves reset while the request synchronizer still carries the request level's power-up state, and an access can start from it. With seeds 1, 2 and 3 no run shows an unknown from it (record r015), but a random start whose held address and data would change a register, if the access were taken, would show it as a real unknown. Only ``reset_both`` powers up at the specified minimum, and it passes from an all-unknown start on every layout (record r015). The bench is locked, so this weakness is listed here.
 
 Own checks and their faults
 ---------------------------

@@ -142,7 +142,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - the six layouts of records r012 and r013
      - ``r014_release_1_4.rst``
    * - r015
-     - gate-level runs of the six layouts with their extracted delays at SS and FF, 84 of 84 pass; the unknown enable of revision 2 traced to its flop's cone; whole sign-off of the six from a clean checkout with ``--record`` and the gate-level runs, PASS, DEF files and sign-off rows unchanged
+     - gate-level runs of the six layouts with their extracted delays at SS and FF, 84 of 84 pass; the unknown enable of revision 2 traced to its flop's cone; release 1.5: the six from a clean checkout of commit b0ca8cc with ``--record`` and the gate-level runs and then under ``--release``, PASS, DEF files and sign-off rows unchanged; gate-level runs from two more random starts, 168 of 168 pass
      - 0 (+37.8, stepping)
      - 0
      - +9.4 (FF, stepping)

@@ -1,7 +1,7 @@
 r015: gate-level runs with extracted delays, and the unknown enable of revision 2
 =================================================================================
 
-This record covers the first gate-level runs of the six released layouts with the delays of their extracted parasitics, which are now among each layout's own checks (verification plan, section Gate-level simulation), and the trace of the unknown that the simulator keeps in the register file of revision 2's netlists from an all-unknown start. No layout changed. On this machine (15 cores, 47 GB) the six layouts were rebuilt from commit 0a86c8e with the final DEF hashes of record r014 (06f02234dec9, 931e329b23aa, 2f454762d33f, e1b49e7b9a82, 043be8222191, dd921b14f950), and the runs below were made on those builds, the gate-level runs and faults with the scripts of commit b0ca8cc and the traces with those of commit 390c213.
+This record covers release 1.5: the first gate-level runs of the six released layouts with the delays of their extracted parasitics, which are now among each layout's own checks (verification plan, section Gate-level simulation), the trace of the unknown that the simulator keeps in the register file of revision 2's netlists from an all-unknown start, and the clean-checkout and release runs that sign off the six layouts with those runs among their own checks. No layout changed. On this machine (15 cores, 47 GB) the six layouts were rebuilt from commit 0a86c8e with the final DEF hashes of record r014 (06f02234dec9, 931e329b23aa, 2f454762d33f, e1b49e7b9a82, 043be8222191, dd921b14f950), and the runs below were made on those builds, the gate-level runs and faults with the scripts of commit b0ca8cc and the traces with those of commit 390c213.
 
 Unknown enable
 --------------
@@ -318,7 +318,7 @@ A clean clone of commit b0ca8cc in the project's parent folder, beside the locke
      - 254
      - 10 of 10
 
-The parent check of every layout in both modes took 282 s and the survivors' proofs 500 s. After the run ``git status`` in the clone was clean, so the sign-off rows that ``--record`` writes to ``runs/signoff.csv`` came out equal to the committed ones, and the six final DEF files have the hashes of record r014. Then ``signoff run --release`` ran in the same clone on the first configurations, one at a time, each with its own output folder. The runs of the compact derivative, the metal revision and the second stepping did not fit in the session, so release 1.5 is not declared.
+The parent check of every layout in both modes took 282 s and the survivors' proofs 500 s. After the run ``git status`` in the clone was clean, so the sign-off rows that ``--record`` writes to ``runs/signoff.csv`` came out equal to the committed ones, and the six final DEF files have the hashes of record r014. Then ``signoff run --release`` ran in the same clone on each configuration, one at a time, each with its own output folder. The first three ran right after the record run, and the other three from 08:04 UTC, in the same clone with its ``build/`` kept from the record run, after ``git status`` was seen clean at b0ca8cc and the six DEF hashes were read again and found equal to record r014's. After the last of them ``git status`` was still clean and the hashes unchanged.
 
 .. list-table:: Release runs at commit b0ca8cc
    :header-rows: 1
@@ -335,12 +335,63 @@ The parent check of every layout in both modes took 282 s and the survivors' pro
    * - ``signoff/rebun_tlp_fast.toml``
      - 07:27 to 07:45
      - SIGNOFF PASS, 31 passed (record 19 of 19, faults 13 of 13), nothing open
+   * - ``signoff/rebun_tlp_compact.toml``
+     - 08:04 to 08:19
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 10 of 10), nothing open
+   * - ``signoff/rebun_tlp_compact_metal.toml``
+     - 08:20 to 08:52
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 11 of 11), nothing open
+   * - ``signoff/rebun_tlp_stepping2.toml``
+     - 08:52 to 09:10
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 10 of 10), nothing open
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_stepping2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.5 is declared on these runs, and the figures of the README's targets table come from the runs of commit b0ca8cc. While the metal revision's release run went on, the gate-level runs were also made on a separate build of the same six layouts (same DEF hashes) with two other random starts (section Other random starts).
+
+Other random starts
+-------------------
+
+The own checks start the flops without a reset from seed 1. ``make NAME-gate-sim GATE_SIM_SEED=2`` and ``GATE_SIM_SEED=3`` (``GATE_SIM_JOBS=4``) ran the same fourteen runs on each of the six layouts, with the gate-level scripts of commit b0ca8cc (the later commits do not change them), from 08:20 to 09:05 UTC on 2026-12-27 beside the metal revision's release run. All 168 runs passed, with no timing-check violation counted. The figures are sums over a layout's fourteen runs; the synchronizer column counts the excluded checks at the four first flops, and the first-edge column the checks whose reference edge falls in the first ``clk_core`` period.
+
+.. list-table:: Gate-level runs from seeds 2 and 3
+   :header-rows: 1
+
+   * - Layout
+     - Seed 2
+     - Seed 3
+   * - base
+     - 14 of 14, 0 counted, 83 synchronizer, 294 first edge (273 s)
+     - 14 of 14, 0 counted, 83 synchronizer, 150 first edge (193 s)
+   * - 1.0 GHz revision
+     - 14 of 14, 0 counted, 0 synchronizer, 456 first edge (253 s)
+     - 14 of 14, 0 counted, 0 synchronizer, 204 first edge (181 s)
+   * - 1.05 GHz revision
+     - 14 of 14, 0 counted, 111 synchronizer, 702 first edge (241 s)
+     - 14 of 14, 0 counted, 110 synchronizer, 270 first edge (201 s)
+   * - compact derivative
+     - 14 of 14, 0 counted, 86 synchronizer, 390 first edge (209 s)
+     - 14 of 14, 0 counted, 86 synchronizer, 366 first edge (277 s)
+   * - metal revision
+     - 14 of 14, 0 counted, 84 synchronizer, 396 first edge (197 s)
+     - 14 of 14, 0 counted, 84 synchronizer, 366 first edge (299 s)
+   * - second stepping
+     - 14 of 14, 0 counted, 0 synchronizer, 624 first edge (174 s)
+     - 14 of 14, 0 counted, 0 synchronizer, 906 first edge (236 s)
+
+No run of the three seeds showed an unknown from the bench's short power-up reset (verification plan, section Gate-level simulation), but three draws do not cover the start states, and a start from which that reset lets an access change a register is not ruled out by them. The own checks keep seed 1.
 
 Left open
 ---------
 
-* Release 1.5 is not declared. The clean-checkout run above passed with the six DEF hashes of record r014, and the release runs of the compact derivative, the metal revision and the second stepping are still to be made at the same commit.
-* The runs use one random start (seed 1), the SRAM's typical figures at both corners, and the SDF's delays without derate or uncertainty, and they do not exercise the port budgets' minimum delays (verification plan, section Gate-level simulation).
+* The own checks use one random start (seed 1; seeds 2 and 3 were run once, above), the SRAM's typical figures at both corners, and the SDF's delays without derate or uncertainty, and they do not exercise the port budgets' minimum delays (verification plan, section Gate-level simulation).
 * The bench's power-up core reset is shorter than the specification's minimum, so in every run but ``reset_both`` an access can start from the request synchronizer's start state. The bench is locked.
 * ``scripts/x_trace.py`` enumerates a cone only up to a set number of unknown sources (22 by default); on the stepping, 18 lane datapath flops with 25 to 31 sources before 12.5 ns were not enumerated.
 * The router's SDF leaves out the full adders' arcs from ``CON`` to ``SN`` (13,951 to 16,583 a layout), whose outputs take their delays from the arcs of their inputs.
