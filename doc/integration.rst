@@ -168,7 +168,9 @@ After the six sign-off runs, ``make signoff`` times every layout's hand-off view
 
 Release 1.3 was signed off from a clean checkout of commit 071f9be beside the locked limits (record r012). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all five layouts, and the own checks, the parent check of every layout in both modes and the survivors' proofs passed. ``signoff run --release`` then gave SIGNOFF PASS for each of the five with nothing open, and ``tb/pending`` lists nothing. The four layouts of release 1.2 rebuild with its DEF, netlist, database and SPEF byte for byte, and with GDS files that differ only in their dates. The figures of the targets table in ``README.rst`` come from the runs of commit 071f9be, and records r011 and r012 give the same figures for the four released layouts. The derivative's setup slack at 1000 ps is the exception, which ``make compact-probe-1000`` gave at commit 9a7889e.
 
-Release 1.4 was signed off from a clean checkout of commit 0c6ba3c beside the locked limits (record r014). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, and the sign-off rows in ``runs/signoff.csv`` came out unchanged. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. All six layouts rebuilt with the DEF files of records r012 and r013 (the five released layouts' as in release 1.3, the stepping's as in record r013's clean-checkout run). The figures of the targets table in ``README.rst`` come from the runs of commit 0c6ba3c.
+Release 1.4 was signed off from a clean checkout of commit 0c6ba3c beside the locked limits (record r014). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, and the sign-off rows in ``runs/signoff.csv`` came out unchanged. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. All six layouts rebuilt with the DEF files of records r012 and r013 (the five released layouts' as in release 1.3, the stepping's as in record r013's clean-checkout run).
+
+Release 1.5 holds the six layouts of release 1.4 and was signed off from a clean checkout of commit b0ca8cc beside the locked limits (record r015), with the gate-level runs with extracted delays (section Gate-level simulation) among every layout's own checks. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, the sign-off rows in ``runs/signoff.csv`` came out unchanged, and the six final DEF files have the hashes of record r014. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. The figures of the targets table in ``README.rst`` come from the runs of commit b0ca8cc.
 
 The outline of the base was fixed from the first synthesis, which chose four descriptor entries (record r002, and the implementation plan, section Floorplan). The compact derivative's outline target, a die of at most 20,000 um\ :sup:`2` at about 60% utilization, takes the place of the specification's 48% for the derivative alone (the implementation plan, section Compact derivative). The project's floorplan check holds the derivative to it, not the sign-off limits. In the base and the 1.0 GHz revision, hold at FF is closed with 1.1 ps in hand on a scan input, and four SRAM write pins hold under the 5 ps that the 1.05 GHz revision and the compact derivative keep for the typical-only view (section Revisions).
 
