@@ -129,6 +129,11 @@ endef
 power_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) \
   --two-state=random:1 --two-state-module rebun_tlp
 
+# one run of the bench on the RTL with zero delay: file list, top module
+# the design's registers start from random values, as in the sign-off's own runs of the bench
+bench_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) \
+  --two-state=random:1 --two-state-module rebun_tlp
+
 # gate-level run with extracted delays: a template that the run script fills for each run
 # the SDF of a corner is read with its late delays at SS and its early ones at FF; the SRAM model, which has no
 # specify block, takes its paths and checks at its pins; negative check limits act; violations go to a report and
