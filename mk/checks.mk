@@ -101,3 +101,20 @@ worst-endpoints:
 	mkdir -p $(B)/worst
 	WORST_SDC=$(WORST_SDC) $(call run_layout,scripts/worst_endpoints.tcl,$(B)/worst/$(WORST_NAME).log)
 	sed -n '/^worst/,$$p' $(B)/worst/$(WORST_NAME).log
+
+# one test of the bench on the RTL with zero delay, BENCH_TEST naming it, BENCH_SEED its random seed and BENCH_PERIOD a
+# clk_core period in ns other than the bench's own; revision 2's RTL with
+# BENCH_REVISION=2. The run passes when the bench's last line says BENCH PASS.
+.PHONY: bench-rtl
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+BENCH_REVISION ?= 1
+BENCH_RTL = $(if $(filter 2,$(BENCH_REVISION)),$(patsubst rtl/%,build/rtl_rev2/rtl/%,$(RTL)),$(RTL))
+BENCH_DEFINES = $(if $(filter 2,$(BENCH_REVISION)),+define+REBUN_TLP_REVISION_2)
+BENCH_RUN = build/bench_rtl/rev$(BENCH_REVISION)_$(BENCH_TEST)_$(BENCH_SEED)$(if $(BENCH_PERIOD),_$(BENCH_PERIOD))
+bench-rtl: $(if $(filter 2,$(BENCH_REVISION)),build/rtl_rev2/patched)
+	rm -rf $(BENCH_RUN) && mkdir -p $(BENCH_RUN)
+	printf '%s\n' $(abspath $(SIM_MACRO_MODELS) $(SIM_RTL_MODELS) $(BENCH_RTL) $(GATE_SIM_BENCH)) > $(BENCH_RUN)/files.f
+	cd $(BENCH_RUN) && $(call bench_sim,files.f,rebun_tlp_tb) $(BENCH_DEFINES) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) \
+	  $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD)) > simulation.log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)|reset pulses checked' simulation.log | head -12; \
+	  test $$status -eq 0 && test "$$(tail -1 simulation.log)" = "BENCH PASS"

@@ -46,6 +46,13 @@ patch = "tests/faults/unreset_operand_count.patch"
 command = "make --no-print-directory SIM_THREADS=2 four-state-rtl"
 says = "four-state rtl FAIL"
 
+# the bench's reset pulse check, against the bench with the power-up of release 1.5
+[[fault]]
+name = "short_power_up"
+patch = "tests/faults/short_power_up.patch"
+command = "make --no-print-directory SIM_THREADS=2 bench-rtl BENCH_TEST=workload"
+says = "rst_core_n low for 12.699 ns from 0.000 ns, shorter than the specified minimum"
+
 # gate-level runs with extracted delays
 # the base's SS SDF with the last wire into the request synchronizer's second flop lengthened to land its data in
 # the middle of the setup window one period late, the FF SDF with the shortest path into an SRAM input taken to no

@@ -103,6 +103,7 @@ module rebun_tlp_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
     forever begin
       #(core_period / 2.0);
       clk_core = ~clk_core;
@@ -141,6 +142,82 @@ module rebun_tlp_tb;
       $finish;
     end
   endfunction
+
+  // reset pulses
+  // The interface specification (section Resets) gives rst_core_n a minimum low time of 8 clk_core and 4 clk_reg
+  // cycles, and rst_reg_n one of 4 clk_reg and 4 clk_core cycles. Every low time that the bench drives on either pin,
+  // the power-up's from time zero included, is held to that minimum for the clocks' periods as measured between rising
+  // edges, the longer of those seen as the pin falls and as it rises.
+  function automatic real drawn_period(input real period);
+    // the clocks toggle every half period, rounded to the bench's precision of 1 ps
+    return 2.0 * $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic real core_reset_minimum();
+    real by_core = 8.0 * drawn_period(core_period);
+    real by_reg = 4.0 * drawn_period(reg_period);
+    return (by_core > by_reg) ? by_core : by_reg;
+  endfunction
+
+  function automatic real reg_reset_minimum();
+    real by_reg = 4.0 * drawn_period(reg_period);
+    real by_core = 4.0 * drawn_period(core_period);
+    return (by_reg > by_core) ? by_reg : by_core;
+  endfunction
+
+  realtime core_rise_at = -1.0;
+  realtime reg_rise_at = -1.0;
+  real core_period_seen = 0.0;
+  real reg_period_seen = 0.0;
+  always @(posedge clk_core) begin
+    if (core_rise_at >= 0.0) core_period_seen = $realtime - core_rise_at;
+    core_rise_at = $realtime;
+  end
+  always @(posedge clk_reg) begin
+    if (reg_rise_at >= 0.0) reg_period_seen = $realtime - reg_rise_at;
+    reg_rise_at = $realtime;
+  end
+
+  int reset_pulses = 0;
+  function automatic void check_reset_pulse(input string pin, input realtime fell, input real core_at_fall,
+                                            input real reg_at_fall, input real core_cycles, input real reg_cycles);
+    real core = (core_period_seen > core_at_fall) ? core_period_seen : core_at_fall;
+    real register = (reg_period_seen > reg_at_fall) ? reg_period_seen : reg_at_fall;
+    real minimum = (core_cycles * core > reg_cycles * register) ? core_cycles * core : reg_cycles * register;
+    real length = $realtime - fell;
+    reset_pulses++;
+    if (core == 0.0 || register == 0.0) begin
+      fail($sformatf("%s low for %0.3f ns, too short for both clocks' periods to be measured", pin, length));
+    end else if (length < minimum - 1.0e-6) begin
+      fail($sformatf("%s low for %0.3f ns from %0.3f ns, shorter than the specified minimum of %0.0f clk_core and %0.0f clk_reg cycles (%0.3f ns at %0.3f and %0.3f ns)",
+                     pin, length, fell, core_cycles, reg_cycles, minimum, core, register));
+    end
+  endfunction
+
+  realtime core_reset_fell = 0.0;
+  realtime reg_reset_fell = 0.0;
+  real core_period_at_core_reset = 0.0;
+  real reg_period_at_core_reset = 0.0;
+  real core_period_at_reg_reset = 0.0;
+  real reg_period_at_reg_reset = 0.0;
+  always @(rst_core_n) begin
+    if (rst_core_n === 1'b0) begin
+      core_reset_fell = $realtime;
+      core_period_at_core_reset = core_period_seen;
+      reg_period_at_core_reset = reg_period_seen;
+    end else if (rst_core_n === 1'b1) begin
+      check_reset_pulse("rst_core_n", core_reset_fell, core_period_at_core_reset, reg_period_at_core_reset, 8.0, 4.0);
+    end
+  end
+  always @(rst_reg_n) begin
+    if (rst_reg_n === 1'b0) begin
+      reg_reset_fell = $realtime;
+      core_period_at_reg_reset = core_period_seen;
+      reg_period_at_reg_reset = reg_period_seen;
+    end else if (rst_reg_n === 1'b1) begin
+      check_reset_pulse("rst_reg_n", reg_reset_fell, core_period_at_reg_reset, reg_period_at_reg_reset, 4.0, 4.0);
+    end
+  end
 
   // register shadow
   logic [31:0] shadow_geometry = '0;
@@ -1000,9 +1077,12 @@ module rebun_tlp_tb;
     repeat (cycles) @(negedge clk_core);
   endtask
 
-  task automatic power_up(input real core_reset_ns, input real reg_reset_ns);
+  // both pins low from time zero for their specified minimum lengths at the run's periods, and no longer
+  task automatic power_up();
     logic [31:0] value;
     bit error;
+    real core_reset_ns = core_reset_minimum();
+    real reg_reset_ns = reg_reset_minimum();
     bank_probe::cycle = 0;
     bank_probe::writes.delete();
     for (int k = 0; k < channel_count; k++) begin
@@ -1451,7 +1531,7 @@ module rebun_tlp_tb;
   task automatic run_workload();
     int sustained_frames = 20;
     real rate;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     load_scales(16);
     ready_percent = 100;
     valid_percent = 100;
@@ -1511,7 +1591,7 @@ module rebun_tlp_tb;
   endtask
 
   task automatic run_planar();
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 2.5;
     load_scales(4);
     load_entry(0, reference::row_major_entry());
@@ -1556,7 +1636,7 @@ module rebun_tlp_tb;
     int unsigned stalls_after;
     entry_t first;
     entry_t second;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 2.5;
     load_scales(16);
     load_entry(0, reference::row_major_entry());
@@ -1637,7 +1717,7 @@ module rebun_tlp_tb;
     int rounds = 3;
     entry_t entry;
     int unsigned stalls;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 1.3;
     load_scales(16);
     ready_percent = 100;
@@ -1720,7 +1800,7 @@ module rebun_tlp_tb;
   endtask
 
   task automatic run_backpressure();
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 2.5;
     load_scales(4);
 
@@ -1902,7 +1982,7 @@ module rebun_tlp_tb;
   task automatic run_regport();
     real periods [4] = '{5.0, 4.9, 1.3, 0.8};
     int ratios = 4;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     for (int p = 0; p < ratios; p++) begin
       reg_period = periods[p];
       repeat (3) @(negedge clk_reg);
@@ -1936,10 +2016,11 @@ module rebun_tlp_tb;
     cycles = int'(core_cycle - start);
   endtask
 
+  // a core reset of the specified minimum length and cycles - 8 clk_core cycles more
   task automatic core_reset_pulse(input int cycles);
     #(core_period * 0.3);
     rst_core_n = 1'b0;
-    #(core_period * cycles);
+    #(core_reset_minimum() + core_period * (cycles - 8));
     rst_core_n = 1'b1;
   endtask
 
@@ -1964,7 +2045,7 @@ module rebun_tlp_tb;
     logic [31:0] data;
     bit error;
     bit completed;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     load_scales(4);
     load_entry(0, reference::row_major_entry());
     measure_access(length);
@@ -2109,7 +2190,7 @@ module rebun_tlp_tb;
     logic [31:0] data;
     bit error;
     bit completed;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     load_scales(4);
     load_entry(0, reference::row_major_entry());
     measure_access(length);
@@ -2208,10 +2289,10 @@ module rebun_tlp_tb;
     bit error;
     bit completed;
 
-    // power-up at exactly the minimum reset lengths, the core's covering 8 clk_core and 4 clk_reg cycles
+    // the resets below at the minimum lengths and 0.1 ns, the core's covering 8 clk_core and 4 clk_reg cycles
     core_minimum = (8.0 * core_period > 4.0 * reg_period) ? 8.0 * core_period : 4.0 * reg_period + 0.1;
     register_minimum = (4.0 * reg_period > 4.0 * core_period) ? 4.0 * reg_period + 0.1 : 4.0 * core_period;
-    power_up(core_minimum, register_minimum);
+    power_up();
     load_scales(4);
     load_entry(0, reference::row_major_entry());
     configure(ORDER_INTERLEAVED, 2, 0, 0, 64, 8, 0, 1, 0, 0);
@@ -2301,7 +2382,7 @@ module rebun_tlp_tb;
     logic [15:0] scales [16];
     logic [7:0] zeros [16];
     stream_beat_t beat;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 1.3;
     load_entry(0, reference::row_major_entry());
     values = '{16'h4416, 16'hC416, 16'h4020, 16'h4060, 16'hC020, 16'h3F00, 16'hBF00, 16'h4188, 16'h4190,
@@ -2415,7 +2496,7 @@ module rebun_tlp_tb;
     logic [31:0] value;
     bit error;
     int unsigned stalls;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 2.5;
     load_scales(4);
 
@@ -2493,7 +2574,7 @@ module rebun_tlp_tb;
 
   task automatic run_patches();
     int index;
-    power_up(12.0 * core_period + 0.2, 4.5 * reg_period);
+    power_up();
     reg_period = 0.8;
     load_scales(4);
     reference_check = 1;
@@ -2552,6 +2633,7 @@ module rebun_tlp_tb;
     if (expected_queue.size() != 0) begin
       fail($sformatf("%0d operand beats still expected at the end", expected_queue.size()));
     end
+    $display("%0d reset pulses checked against their minimum lengths", reset_pulses);
     $display("%0d operand beats and %0d blocks checked, %0d beats accepted in %0d clk_core cycles", beats_seen, blocks_seen, accepted_seen, core_cycle);
     finish_run();
   end
