@@ -12,7 +12,10 @@ from pathlib import Path
 
 BENCH_TESTS = ("reset_core", "reset_reg", "reset_both", "regport", "control", "workload")
 CORNERS = {"slow": ("SS", "max"), "fast": ("FF", "min")}
-REG_PERIOD_NS = 5.0
+# a little above the specification's 5 ns, so that the register clock's phase against clk_core moves in every run;
+# each run must see it move through one whole clk_core period at least
+REG_PERIOD_NS = 5.006
+PHASE_SWEEP_PERIODS = 1.0
 # the bench's clk_reg starts 0.3 ns late; the scan bench's starts a quarter period late
 BENCH_REG_START_NS = 0.3
 SCAN_PERIOD_NS = 10.0
@@ -150,7 +153,7 @@ def main():
         log = work / "simulation.log"
         report = work / "violations.tsv"
         result = {"corner": corner, "test": test, "seconds": seconds, "problems": [], "line": "",
-                  "counted": 0, "excluded": {}, "startup": 0}
+                  "counted": 0, "excluded": {}, "startup": 0, "sweep": None}
         if problem:
             result["problems"].append(problem)
             return result
@@ -168,6 +171,15 @@ def main():
             if not passed:
                 errors = [line for line in lines if line.startswith("ERROR")]
                 result["problems"].append(f"bench: {errors[0] if errors else 'no BENCH PASS'}")
+        sweep = re.search(r"^GATE_SIM clk_reg phase against clk_core moved ([\d.]+) clk_core periods over (\d+) clk_reg cycles",
+                          text, re.M)
+        if sweep:
+            result["sweep"] = float(sweep.group(1))
+        elif test != "scan":
+            result["problems"].append("the register clock's phase line is missing from the log")
+        if test != "scan" and sweep and result["sweep"] < PHASE_SWEEP_PERIODS:
+            result["problems"].append(f"the register clock's phase moved {result['sweep']:.3f} clk_core periods, "
+                                      f"less than {PHASE_SWEEP_PERIODS:.0f}")
         edge = re.search(r"^GATE_SIM first clock edge at the ports ([\d.]+) ns", text, re.M)
         periods = re.search(r"^GATE_SIM clocks: clk_core period ([\d.]+) ns", text, re.M)
         if not edge or not periods:
@@ -202,14 +214,18 @@ def main():
             results.append(future.result())
 
     # summary
-    rows = [f"{'corner':6} {'run':10} {'result':6} {'seconds':>7} {'counted':>7} {'synchronizers':>13} {'first edge':>10}  line"]
+    rows = [f"# clk_reg at {2 * bench_time(REG_PERIOD_NS / 2):.3f} ns in the bench's runs, {SCAN_PERIOD_NS:.0f} ns in the scan shift; "
+            f"phase: how many clk_core periods the register clock's phase moved through",
+            f"{'corner':6} {'run':10} {'result':6} {'seconds':>7} {'counted':>7} {'synchronizers':>13} {'first edge':>10} "
+            f"{'phase':>6}  line"]
     failed = 0
     for result in results:
         ok = not result["problems"]
         failed += not ok
         excluded = sum(result["excluded"].values())
         rows.append(f"{CORNERS[result['corner']][0]:6} {result['test']:10} {'pass' if ok else 'FAIL':6} {result['seconds']:7.0f} "
-                    f"{result['counted']:7d} {excluded:13d} {result['startup']:10d}  {result['line']}")
+                    f"{result['counted']:7d} {excluded:13d} {result['startup']:10d} "
+                    f"{'-' if result['sweep'] is None else format(result['sweep'], '.2f'):>6}  {result['line']}")
         for problem in result["problems"]:
             rows.append(f"    {problem}")
         for flop, count in sorted(result["excluded"].items()):

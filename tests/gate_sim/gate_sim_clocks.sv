@@ -1,12 +1,3 @@
-// Clocks of the gate-level runs with extracted delays.
-// The block's clock ports get the bench's clocks advanced by the clock tree's mean insertion delay at the run's
-// corner, so that the registers' mean clock edge falls where the bench's own edge falls, as in the zero-delay runs.
-// An advance is made as a transport delay of one period less the insertion delay, so no edge is swallowed; the first
-// cycle of each clock, which has no earlier bench edge to delay, is drawn from the bench's first rising edge, which
-// the run names and this module checks. The edges stay ideal at the ports. The bench that drives the block is named
-// by the define GATE_SIM_BENCH; its instance of the block is dut. Where the bench keeps its register clock's period in
-// a variable, the define GATE_SIM_REG_PERIOD names it, and the run holds it at the period that it gives, since the
-// runs time the register clock at one period only.
 `ifndef GATE_SIM_BENCH
   `define GATE_SIM_BENCH rebun_tlp_tb
 `endif
@@ -28,6 +19,9 @@ module gate_sim_clocks;
   bit reg_seen;
   realtime core_last_rise;
   realtime reg_last_rise;
+  real reg_phase;
+  real reg_phase_moved;
+  int reg_rises_phased;
 
   function automatic real needed(input string name);
     real value;
@@ -37,7 +31,6 @@ module gate_sim_clocks;
     return value;
   endfunction
 
-  // 1 fs of slack for the bench's rounding to its own precision
   function automatic bit same_time(input realtime a, input realtime b);
     return (a - b) < 1.0e-6 && (b - a) < 1.0e-6;
   endfunction
@@ -65,7 +58,6 @@ module gate_sim_clocks;
     force `GATE_SIM_BENCH.dut.clk_reg = clk_reg_port;
   end
 
-  // first cycle of each clock
   initial begin
     #(core_first_rise_ns - core_advance_ns);
     clk_core_port = 1'b1;
@@ -80,7 +72,7 @@ module gate_sim_clocks;
     clk_reg_port = 1'b0;
   end
 
-  // later edges: each bench edge, one period less the advance later
+  // the advance: each bench edge again one period less the insertion delay later, as a transport delay
   always @(`GATE_SIM_BENCH.clk_core) begin
     clk_core_port <= #(core_period_ns - core_advance_ns) `GATE_SIM_BENCH.clk_core;
     if (`GATE_SIM_BENCH.clk_core === 1'b1) begin
@@ -106,7 +98,22 @@ module gate_sim_clocks;
       end
       reg_seen = 1'b1;
       reg_last_rise = $realtime;
+      if (core_seen) begin
+        real phase = ($realtime - core_last_rise) / core_period_ns;
+        real step = phase - reg_phase;
+        if (reg_rises_phased > 0) begin
+          step = step - $floor(step + 0.5);
+          reg_phase_moved = reg_phase_moved + step;
+        end
+        reg_phase = phase;
+        reg_rises_phased++;
+      end
     end
+  end
+
+  final begin
+    $display("GATE_SIM clk_reg phase against clk_core moved %0.3f clk_core periods over %0d clk_reg cycles",
+             (reg_phase_moved < 0.0) ? -reg_phase_moved : reg_phase_moved, reg_rises_phased);
   end
 
 endmodule
