@@ -174,7 +174,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds compact-gds \
   metal-gds stepping2-gds
 	$(MAKE) --no-print-directory base-gate-sim-files
-	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final base-gate-sim \
+	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final base-gate-sim base-gate-sim-unknown \
 	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks signoff-run-compact compact-own-checks \
 	  signoff-run-compact-metal metal-own-checks signoff-run-stepping2 stepping2-own-checks parent-check formal-survivors
 

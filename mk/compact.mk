@@ -29,7 +29,7 @@ COMPACT_FLOORPLAN_TARGETS := --utilization 0.60 --max-die-area 20000
   compact-sram-power compact-scan-sim compact-four-state
 compact-own-checks:
 	scripts/run_steps.sh compact-floorplan-check compact-spare-check compact-clock-check compact-vt-share compact-sram-power \
-	  compact-scan-sim compact-four-state compact-gate-sim
+	  compact-scan-sim compact-four-state compact-gate-sim compact-gate-sim-unknown
 
 compact-floorplan-check:
 	python3 scripts/check_floorplan.py --def $(COMPACT)/place/placed.def --chains $(COMPACT)/scan/chains.txt $(COMPACT_FLOORPLAN_TARGETS)

@@ -106,7 +106,7 @@ metal-equiv: $(METAL_FINAL).v build/synth_rev2/rebun_tlp.v
   metal-four-state
 metal-own-checks:
 	scripts/run_steps.sh metal-spare-check metal-layers metal-nets metal-clock-check metal-vt-share metal-sram-power \
-	  metal-scan-sim metal-four-state metal-equiv metal-equiv-synth metal-gate-sim
+	  metal-scan-sim metal-four-state metal-equiv metal-equiv-synth metal-gate-sim metal-gate-sim-unknown
 
 # the masks of a metal-only respin: the layers whose shapes differ from the derivative's GDS
 .PHONY: metal-layers metal-nets

@@ -20,7 +20,7 @@ need = @for file in $(1); do test -s $$file || { echo "$@ FAIL: $$file is missin
 # the revision's own checks
 eco-own-checks:
 	scripts/run_steps.sh eco-touch eco-fixed eco-equiv eco-clock-check eco-vt-share eco-sram-power eco-scan-sim eco-four-state \
-	  $(REVISION_GATE_SIM)-gate-sim
+	  $(REVISION_GATE_SIM)-gate-sim $(REVISION_GATE_SIM)-gate-sim-unknown
 
 # instances added, removed, resized or moved against the frozen base
 eco-touch:

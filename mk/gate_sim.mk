@@ -63,7 +63,7 @@ $(1)-gate-sim-built:
 	  --simulator '$(timed_sim)' --define-flag '$(timed_sim_define_flag)' --reader '$(timed_sim_reader)' \
 	  --scan-runner scripts/scan_shift_sim.py --runs $(GATE_SIM_RUNS) --jobs $(GATE_SIM_JOBS)
 
-# the same runs with every flop starting unknown, which revision 2 fails; not a check
+# reset_both and workload with every flop starting unknown, after the bench's power-up at the specified minimum
 $(1)-gate-sim-unknown:
 	$$(call need,$(GATE_SIM_MODELS) $(2).v $(GATE_SIM)/$(1)/slow.sdf $(GATE_SIM)/$(1)/fast.sdf)
 	python3 scripts/gate_sim/run_gate_sim.py --name $(1) --work $(GATE_SIM)/$(1)/runs_unknown --netlist $(2).v \

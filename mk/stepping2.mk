@@ -56,7 +56,7 @@ stepping2-picture: stepping2-final
 # the targets name no layout file as a prerequisite, so that a check never starts a build
 STEPPING_FLOORPLAN_TARGETS := --utilization 0.60 --max-die-area 20000
 STEPPING_CHECKS := floorplan-check spare-check clock-check vt-share sram-power scan-sim four-state equiv equiv-rtl \
-  leakage gate-sim
+  leakage gate-sim gate-sim-unknown
 .PHONY: stepping2-own-checks $(addprefix stepping2-,$(STEPPING_CHECKS))
 stepping2-own-checks:
 	scripts/run_steps.sh $(addprefix stepping2-,$(STEPPING_CHECKS))
