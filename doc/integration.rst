@@ -657,8 +657,9 @@ The final netlist of each layout can be simulated with the delays of its SPEF. T
    * - ``u_register_port.u_acknowledge_sync.first_stage$_DFF_P_``
      - the acknowledge level to ``clk_reg``
 
-* A start state in which every register without a reset starts at a random value and every register with a reset starts unknown. From a start in which every flop is unknown and a power-up reset shorter than the minimum, the second stepping keeps ``u_register_file.enable`` unknown. That is pessimism of the simulator in the cone of the flop's next state, which carries the unknown of the held write data bit ``u_register_port.request_wdata[0]`` into both the load condition and the loaded value of that flop, and not a fault of the design (record r015). The layouts at 960 MHz, and every layout after a reset of the minimum length, also run from an all-unknown start. The list of the registers with and without a reset, from the RTL, is written by ``scripts/gate_sim/start_state.py`` (``build/gate_sim/NAME/start.txt``). In every layout 730 flops have a reset.
-* Both resets low at power-up for their full minimum times (section Resets). With a shorter core reset the core can leave reset while the request synchronizer still carries its power-up state, and an access can start from it. The simulation then shows unknowns that silicon would resolve to an access of whatever the held address and data are.
+* Both resets low together at power-up for their full minimum times at the run's clock periods (section Resets), and every later low time of either pin at least its minimum. With that power-up every layout runs from a start in which every flop is unknown: ``reset_both`` and ``workload`` pass at SS and FF on all six (record r016), and these runs are among each layout's own checks. With a shorter core reset the core can leave reset while the request synchronizer still carries its power-up state, and an access can start from it. The simulation then shows unknowns that silicon would resolve to an access of whatever the held address and data are, and on the second stepping the simulator also keeps ``u_register_file.enable`` unknown through pessimism in the cone of that flop's next state (record r015).
+* The project's own runs otherwise start every register without a reset at a random value and every register with a reset unknown, so that a run shows the reset clearing it. The list of the registers with and without a reset, from the RTL, is written by ``scripts/gate_sim/start_state.py`` (``build/gate_sim/NAME/start.txt``). In every layout 730 flops have a reset.
+* A register clock whose phase against ``clk_core`` moves, so that the synchronizers' inputs change inside their check windows. The project runs ``clk_reg`` at 5.006 ns, never faster than the specified 200 MHz. At exactly 5 ns with ``clk_core`` at 1.0 ns the two clocks keep one phase and the synchronizers are never exercised, as in the runs of release 1.5 (record r015).
 
 Revisions
 ---------

@@ -22,7 +22,16 @@ Testbench
    * - ``tb/pending``
      - the open items of sign-off, one a row with its reason (none at present)
 
-The testbench was locked with the sign-off limits while the speed grades were built, and was opened once more for revision 2 of the register file (section Revisions). That change adds checks and keeps every check of release 1.2. Only the expected ``ID`` word follows the revision. An open item goes into ``tb/pending`` with its reason, as the locked list allows.
+The testbench was locked with the sign-off limits while the speed grades were built, and was opened once more for revision 2 of the register file (section Revisions). That change adds checks and keeps every check of release 1.2. Only the expected ``ID`` word follows the revision. It was opened a third time for the power-up at the specified minimum and the check of every reset pulse (section Reset lengths). An open item goes into ``tb/pending`` with its reason, as the locked list allows.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The interface specification (section Resets) gives ``rst_core_n`` a minimum low time of 8 ``clk_core`` and 4 ``clk_reg`` cycles and ``rst_reg_n`` one of 4 ``clk_reg`` and 4 ``clk_core`` cycles, and asks for both pins low together at power-up for their minimum times. Every run powers up with both pins low from time zero and releases each at exactly its minimum for the run's periods, as the clocks are drawn with each half period rounded to 1 ps: 20 ns for both pins with the 5 ns register clock at every ``clk_core`` period of the layouts, and 20.024 ns in the gate-level runs, whose register clock runs at 5.006 ns. In ``workload`` the register port's first request rises at 40.3 ns after either power-up, since it waits on the register clock, and of the twelve runs only ``reset_core`` changes its cycle count (record r016).
+
+The bench measures both clocks' periods between rising edges and, whenever either pin rises, fails the run if the pin was low for less than its minimum at the longer of the periods seen as it fell and as it rose, or if either period could not yet be measured. The power-up's low time from time zero counts like any other. Each run prints how many pulses it checked (``N reset pulses checked against their minimum lengths``). The sign-off fault ``short_power_up`` plants the power-up of release 1.5 (``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, ``rst_reg_n`` for 4.5 ``clk_reg`` cycles) and sees ``workload`` fail with ``rst_core_n low for 12.699 ns from 0.000 ns, shorter than the specified minimum`` (``make bench-rtl BENCH_TEST=workload`` on the planted copy).
+
+The check also found the core resets of ``reset_core`` shorter than the minimum: they held the pin for 8 ``clk_core`` cycles, or 13 in the second round of the mid-traffic reset, that is 8.3 or 13.5 ns against 20 ns, and 40 of them failed before the run stopped. They now last the minimum, and the second round's 5 ``clk_core`` cycles longer. Every other pulse of the bench already met its minimum, among them the core reset in which ``reset_core`` raises an enable four ``clk_reg`` cycles in, since the request rises after the pin has been low for 20 ns. The bench's other change is the ``+reg_period_ns`` plusarg, which sets the register clock's starting period as ``+period_ns`` sets that of ``clk_core``, so that the gate-level runs' power-up is timed at their own register clock.
 
 The model quantizes each sample with exact integer arithmetic in units of 2\ :sup:`-48` with a sticky bit, which is exact at every rounding point of INT8 and E4M3. It passes the bytes through the nine-stage network from the switch bits, places the four words with ``group_base``, ``inner``, the offsets, the step and the group settings, and closes blocks after 128 beats, at the frame's last beat, at an early frame start and when ``CONTROL.enable`` is cleared. A closed block gives tile rows 0 to T. Rows that no word wrote read as zero. Bytes of a written row that the block did not write take the last value written at that place in the same half, where the halves alternate block by block from the last core reset. Bytes never written since power-up or since a core reset are not compared.
 
@@ -83,9 +92,9 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - 10,323
    * - ``reset_core``
      - 5.0 ns
-     - ``rst_core_n`` for 8 cycles in each ``clk_core`` cycle of a ``SCALE`` write and of a read: the access completes once, with its own data, and the written value is read back. ``CONTROL`` written across a core reset. An enable raised four ``clk_reg`` cycles into a core reset, with the pin released 0 to 5 ``clk_core`` cycles after the request. Core reset in mid-traffic, with ``operand_ready`` held low and toggling, an access raised in the first ``clk_reg`` cycle after the reset, cleared frame registers and counters, kept tables, and beats dropped until the next frame start.
+     - ``rst_core_n`` for its minimum in each ``clk_core`` cycle of a ``SCALE`` write and of a read: the access completes once, with its own data, and the written value is read back. ``CONTROL`` written across a core reset. An enable raised four ``clk_reg`` cycles into a core reset, with the pin released 0 to 5 ``clk_core`` cycles after the request. Core reset in mid-traffic, for the minimum and for 5 ``clk_core`` cycles more, with ``operand_ready`` held low and toggling, an access raised in the first ``clk_reg`` cycle after the reset, cleared frame registers and counters, kept tables, and beats dropped until the next frame start.
      - L2, L3
-     - 13,824
+     - 14,452
    * - ``reset_reg``
      - 5.0 ns
      - ``rst_reg_n`` for 4 cycles in each ``clk_reg`` cycle of a write and of a read, the access repeated in the first cycle after the release, and register port resets during stream traffic, which must not disturb it. An enable write cut by a register port reset in ``clk_reg`` cycle 0, 3, 6, 9 and 12 of its access and repeated in the first cycle after the release.
@@ -93,7 +102,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - 6,991
    * - ``reset_both``
      - 5.0 ns
-     - Power-up with both resets at exactly their minimum lengths (8 ``clk_core`` and 4 ``clk_reg`` cycles), then both resets together, overlapping either way, and apart, in mid-traffic, each followed by an access in the first cycle and by new traffic. Last, both resets with the register port released first, an enable raised in its first cycle, and the core released one ``clk_reg`` cycle and 0 to 5 ``clk_core`` cycles after the request.
+     - Power-up as in every run, then both resets at their minimum lengths and 0.1 ns, together, overlapping either way, and apart, in mid-traffic, each followed by an access in the first cycle and by new traffic. Last, both resets with the register port released first, an enable raised in its first cycle, and the core released one ``clk_reg`` cycle and 0 to 5 ``clk_core`` cycles after the request.
      - L3
      - 7,955
    * - ``quantizer``
@@ -112,7 +121,7 @@ Each run is selected by ``+test=NAME`` and takes ``clk_core`` from the ``+period
      - O1
      - 6,433
 
-The cycle counts are those of revision 1 in the sign-off run of 2026-12-26 (``signoff run signoff/rebun_tlp.toml --only design,bench,coverage,mutants -j 4``), in which all runs together took 88,165 ``clk_core`` cycles at 1.0416 ns and 5.0 seconds in Verilator. With revision 2 (``signoff run signoff/rebun_tlp_compact_metal.toml`` with the same checks, the same day) they took 88,188 cycles and 4.3 seconds. There ``reset_core`` takes 13,828 cycles and ``control`` 4,813, and every other run takes the same count as in revision 1. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
+The cycle counts are those of revision 1 in the sign-off run of 2026-12-27 (``make signoff-function``, that is ``signoff run signoff/rebun_tlp.toml --only lock,design,bench,mutants,coverage``, record r016), in which all runs together took 88,793 ``clk_core`` cycles at 1.0416 ns and 3.5 seconds in Verilator. With revision 2 (``make signoff-function-rev2``, the same checks on ``signoff/rebun_tlp_compact_metal.toml``, the same day) they took 88,812 cycles and 3.7 seconds. There ``control`` takes 4,813 cycles, and every other run takes the same count as in revision 1. Before the power-up at the specified minimum, ``reset_core`` took 13,824 cycles in revision 1 and 13,828 in revision 2, and every other run the same count as now. Every run is also made in the four-state simulator, from an unknown start and from a random start of the design's flip-flops and memories.
 
 Revisions
 ---------
@@ -353,18 +362,20 @@ For each corner the router writes an SDF from the final database and its SPEF (`
    * - ``reset_core``, ``reset_reg``, ``reset_both``, ``regport``, ``control``, ``workload``, each at its full length
      - SS and FF
      - the layout's signed-off period, which the bench rounds to 1 ps (1042, 1000 or 952 ps)
-     - 5 ns
+     - 5.006 ns, whose phase against ``clk_core`` moves through whole ``clk_core`` periods in every run (below)
    * - scan shift through all twelve chains (``scripts/scan_shift_sim.py`` with the scan bench)
      - SS and FF
      - 10 ns
      - 10 ns
 
-Where a run of the bench sets another register clock period (``regport`` at 4.9, 1.3 and 0.8 ns, ``control`` at 2.5 ns), the harness holds the period at 5 ns, since the register clock is timed at 5 ns alone. The other clock ratios stay covered by the zero-delay runs. A layout's set of fourteen runs takes about three minutes on seven simulations side by side (record r015).
+The register clock runs at 5.006 ns, a little above the 5 ns at which it is timed. The interface specification gives 200 MHz as its highest frequency, so the period never goes below 5 ns. At exactly 5 ns the 1.0 GHz revision and the second stepping would run ``clk_core`` at a fifth of it, the two clocks would keep one phase, and the synchronizers' inputs would never change inside a check window. At 5.006 ns the register clock's edge moves against ``clk_core`` by 6 ps a cycle at 1000 ps, by 204 ps at 1042 ps and by 246 ps at 952 ps, so every run sweeps it through whole ``clk_core`` periods. The harness measures the phase at each rising edge of the bench's ``clk_reg`` against the last rising edge of ``clk_core``, adds up the steps, and prints how far the phase moved (``GATE_SIM clk_reg phase against clk_core moved X clk_core periods``). A run of the bench whose phase moved less than one ``clk_core`` period fails, and so does one whose log lacks the line. The shortest run at 1000 ps, ``control``, moves it through 7.9 periods, and at the other two periods every run moves it through more than 200 (record r016). The scan shift keeps 10 ns on both clocks, the shift clocks of the zero-delay scan check, so its phase stays put: it shifts the chains and crosses no clock domain.
+
+Where a run of the bench sets another register clock period (``regport`` at 4.9, 1.3 and 0.8 ns, ``control`` at 2.5 ns), the harness holds the period at 5.006 ns, since the register clock is timed at 5 ns alone. The other clock ratios stay covered by the zero-delay runs. A layout's set of fourteen runs takes about three and a half minutes on seven simulations side by side (record r016).
 
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bench drives every input and samples every output on the falling edges of its own clocks. The harness (``tests/gate_sim/gate_sim_clocks.sv``) gives the block's clock ports the bench's clocks advanced by the mean insertion delay of the tree at the run's corner, that is the mean arrival at every register and SRAM clock pin that the timer gives without derate. The registers' mean clock edge then falls on the bench's rising edge, as in the zero-delay runs, and the bench drives and samples half a period plus the mean insertion delay after each edge at the clock ports (262 ps at SS and 165 ps at FF for ``clk_core`` of the base, 89 and 54 ps for ``clk_reg``). The edges stay ideal at the ports, and the tree's delays come from the SDF. The advance is a transport delay of one period less the insertion delay, and the first cycle is drawn ahead of the bench's first edge, so the block sees as many clock edges in each reset as in the zero-delay runs.
+The bench drives every input and samples every output on the falling edges of its own clocks. The harness (``tests/gate_sim/gate_sim_clocks.sv``), a second top module beside the bench, forces the block's clock ports of the bench's instance ``dut`` and gives them the bench's clocks advanced by the mean insertion delay of the tree at the run's corner, that is the mean arrival at every register and SRAM clock pin that the timer gives without derate. The registers' mean clock edge then falls on the bench's rising edge, as in the zero-delay runs, and the bench drives and samples half a period plus the mean insertion delay after each edge at the clock ports (262 ps at SS and 165 ps at FF for ``clk_core`` of the base, 89 and 54 ps for ``clk_reg``). The edges stay ideal at the ports, and the tree's delays come from the SDF. The advance is a transport delay of one period less the insertion delay, so no edge is swallowed, and the first cycle of each clock, which has no earlier bench edge to delay, is drawn ahead of the bench's first rising edge, so the block sees as many clock edges in each reset as in the zero-delay runs. The run names each clock's period, first rising edge and insertion delay in plusargs; the harness stops the run if the bench's first edge or any later period differs from them, or if an insertion delay is negative or not shorter than half a period and the first rise. The define ``GATE_SIM_BENCH`` names the bench that it drives (the scan bench in the scan shift), and ``GATE_SIM_REG_PERIOD`` the bench's register clock period variable, which it holds at the run's period.
 
 The port budgets of the interface specification are counted from the registers' mean clock edge. A bench that drives and samples at one instant cannot sit inside both budgets of the stream, register and scan ports, because there the input budget ends (0.40 or 0.45 of a period after the edge) before the output budget begins (0.60 or 0.55), and only the operand port's budgets meet, at half a period. The runs take half a period, which is stricter than the budget on one side of each of the other ports and never looser.
 
@@ -404,7 +415,7 @@ Start state
 
 Every flop that the RTL resets starts unknown, so that the runs show the reset clearing it. Every other flop starts at a random value (seed 1), as it would in silicon, and the SRAM contents start unknown. The split comes from the RTL: the process and flatten steps of synthesis find each register bit's synchronous reset, and a bit counts as reset where that reset is one of the two synchronized reset pins, or the OR of one with another term (``scripts/gate_sim/start_state.py``). In every layout 730 flops start unknown, and 11,408 start random, or 11,462 in the three layouts of the compact outline, whose 54 spare flops start random too (record r015). A flop that starts known runs a form of its cell model whose state table begins at that value (``scripts/gate_sim/start_models.py``), under a name of its own, which the run's copies of the netlist and of its SDF files give it.
 
-The layouts at 1.0 GHz and faster need this set-up. From a start in which every flop is unknown, their ``workload`` fails after the bench's power-up reset, which is shorter than the specified minimum (below). On the second stepping the simulator keeps ``u_register_file.enable`` unknown, although every value of its unknown sources gives it 0, and on revision 1 at 1.0 ns the access that the short reset lets start gives a real unknown, which the 1.05 GHz revision meets at the same point (record r015, section Unknown enable). ``reset_both``, at the minimum reset, passes from that start on every layout. The all-unknown runs (``make NAME-gate-sim-unknown``) are kept as a listed item, not as a check.
+The same netlists also run from a start in which every flop is unknown (``make NAME-gate-sim-unknown``): ``reset_both`` and ``workload`` at SS and FF, with the SDF, clocks and timing checks of the other runs. After the bench's power-up at the specified minimum (section Reset lengths) all 24 pass on the six layouts, with no violation counted (record r016), and they are among each layout's own checks. With the shorter power-up of release 1.5, which let the core leave reset while the request synchronizer still carried its start state, ``workload`` failed from that start on the three layouts at 1.0 GHz or faster: on the second stepping through the simulator's pessimism in the cone of ``u_register_file.enable``, and on revision 1 at 1.0 ns through an access that the short reset let start (record r015, section Unknown enable).
 
 Timing checks
 ~~~~~~~~~~~~~
@@ -439,15 +450,15 @@ Not checked by the gate-level runs:
 * OCV, clock uncertainty, crosstalk and supply drop in the delays
 * the SRAM at figures other than its typical ones
 * the arcs of the full adders that run from the output ``CON`` to the output ``SN`` (13,951 to 16,583 of them, by layout), which the SDF leaves out because a Verilog specify path cannot start at an output. The arcs from the inputs to ``SN`` are in the file, and they set ``SN``'s delay.
-* register clock periods other than 5 ns
+* register clock periods other than 5.006 ns, and the register clock at its highest frequency, 200 MHz, which only the zero-delay runs and static timing cover
 * random starts other than seed 1 (seeds 2 and 3 were run once on all six layouts and passed, record r015, but are not among the own checks)
 
-The bench's power-up holds ``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, which is shorter than the interface specification's minimum of 8 ``clk_core`` and 4 ``clk_reg`` cycles (20 ns with the 5 ns register clock). The core then leaves reset while the request synchronizer still carries the request level's power-up state, and an access can start from it. With seeds 1, 2 and 3 no run shows an unknown from it (record r015), but a random start whose held address and data would change a register, if the access were taken, would show it as a real unknown. Only ``reset_both`` powers up at the specified minimum, and it passes from an all-unknown start on every layout (record r015). The bench is locked, so this weakness is listed here.
+Every run powers up at the specified minimum, 20.024 ns for both pins at the register clock of 5.006 ns (section Reset lengths), so the core stays in reset until the register port has cleared its request, and no access starts from a request level left by the start state.
 
 Own checks and their faults
 ---------------------------
 
-The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six and the three of the gate-level runs, which every other configuration includes too, and the configuration of each ECO revision adds the next four. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout. The compact derivative's configuration carries the first six and the spare-cell check, whose bad input is planted in the derivative's routed DEF. The derivative's own checks (``make compact-own-checks``) run the first six on its layout, with its own outline target in the floorplan check, and the spare-cell check.
+The project's own checks cover what sign-off does not measure, and each is registered as a fault of the sign-off configurations, so that every whole sign-off run plants its bad input in a copy of the project and sees the check fail on it. The base's configuration carries the first six, the bench's reset pulse check and the three of the gate-level runs, which every other configuration includes too, and the configuration of each ECO revision adds the next four. The 1.05 GHz revision's last four plant their bad inputs in its own DEF and netlist and run its own checks (``make fast-touch``, ``fast-fixed`` and ``fast-equiv``), which are the 1.0 GHz revision's checks pointed at its layout. The compact derivative's configuration carries the first six and the spare-cell check, whose bad input is planted in the derivative's routed DEF. The derivative's own checks (``make compact-own-checks``) run the first six on its layout, with its own outline target in the floorplan check, and the spare-cell check. The second stepping's configuration adds its spare-cell check and two faults of its own gate-level runs, which show that at 1.0 GHz the register clock's phase now moves and the request synchronizer's first flop is exercised.
 
 .. list-table::
    :header-rows: 1
@@ -503,5 +514,14 @@ The project's own checks cover what sign-off does not measure, and each is regis
    * - gate-level runs, synchronizer list
      - ``u_register_port.u_request_sync.first_stage`` taken out of the list
      - setup violations at that flop in ``regport``
+   * - the bench's reset pulse check
+     - the power-up of release 1.5 in the bench (patch ``tests/faults/short_power_up.patch``)
+     - ``rst_core_n`` low for 12.699 ns, shorter than the specified minimum, in ``workload`` on the RTL (``make bench-rtl``)
+   * - the second stepping's gate-level runs, synchronizer list
+     - ``u_register_port.u_request_sync.first_stage`` taken out of the list
+     - setup and hold violations at that flop in the stepping's ``regport`` at SS
+   * - the second stepping's gate-level runs, register clock phase
+     - the run script's register clock back at exactly 5 ns (patch ``tests/faults/register_clock_still.patch``)
+     - the phase moved 0.000 ``clk_core`` periods in the stepping's ``reset_reg`` at SS
 
 In the whole sign-off runs of record r007 every fault was caught (6 of 6 for the base, 10 of 10 for the revision). In the clean-checkout run of record r011 every fault of the four configurations was caught (6 of 6 for the base, 10 of 10 for each ECO revision, 7 of 7 for the compact derivative). The three faults of the gate-level runs were first seen caught in record r015 (``signoff run signoff/rebun_tlp.toml --only faults``, 9 of 9).

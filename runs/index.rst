@@ -150,3 +150,12 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - 0
      - the six layouts of records r012 and r013
      - ``r015_gate_level_runs.rst``
+   * - r016
+     - gate-level runs of the six layouts with the bench's power-up at the specified minimum and ``clk_reg`` at 5.006 ns, 84 of 84 pass, and from an all-unknown start, 24 of 24 pass; a check of every reset pulse in the bench
+     - 0 (+37.8, stepping)
+     - 0
+     - +9.4 (FF, stepping)
+     - 0
+     - 0
+     - the six layouts of records r012 and r013
+     - ``r016_power_up_and_phase.rst``
