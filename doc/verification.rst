@@ -24,15 +24,6 @@ Testbench
 
 The testbench was locked with the sign-off limits while the speed grades were built, and was opened once more for revision 2 of the register file (section Revisions). That change adds checks and keeps every check of release 1.2. Only the expected ``ID`` word follows the revision. It was opened a third time for the power-up at the specified minimum and the check of every reset pulse (section Reset lengths). An open item goes into ``tb/pending`` with its reason, as the locked list allows.
 
-Reset lengths
-~~~~~~~~~~~~~
-
-The interface specification (section Resets) gives ``rst_core_n`` a minimum low time of 8 ``clk_core`` and 4 ``clk_reg`` cycles and ``rst_reg_n`` one of 4 ``clk_reg`` and 4 ``clk_core`` cycles, and asks for both pins low together at power-up for their minimum times. Every run powers up with both pins low from time zero and releases each at exactly its minimum for the run's periods, as the clocks are drawn with each half period rounded to 1 ps: 20 ns for both pins with the 5 ns register clock at every ``clk_core`` period of the layouts, and 20.024 ns in the gate-level runs, whose register clock runs at 5.006 ns. In ``workload`` the register port's first request rises at 40.3 ns after either power-up, since it waits on the register clock, and of the twelve runs only ``reset_core`` changes its cycle count (record r016).
-
-The bench measures both clocks' periods between rising edges and, whenever either pin rises, fails the run if the pin was low for less than its minimum at the longer of the periods seen as it fell and as it rose, or if either period could not yet be measured. The power-up's low time from time zero counts like any other. Each run prints how many pulses it checked (``N reset pulses checked against their minimum lengths``). The sign-off fault ``short_power_up`` plants the power-up of release 1.5 (``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, ``rst_reg_n`` for 4.5 ``clk_reg`` cycles) and sees ``workload`` fail with ``rst_core_n low for 12.699 ns from 0.000 ns, shorter than the specified minimum`` (``make bench-rtl BENCH_TEST=workload`` on the planted copy).
-
-The check also found the core resets of ``reset_core`` shorter than the minimum: they held the pin for 8 ``clk_core`` cycles, or 13 in the second round of the mid-traffic reset, that is 8.3 or 13.5 ns against 20 ns, and 40 of them failed before the run stopped. They now last the minimum, and the second round's 5 ``clk_core`` cycles longer. Every other pulse of the bench already met its minimum, among them the core reset in which ``reset_core`` raises an enable four ``clk_reg`` cycles in, since the request rises after the pin has been low for 20 ns. The bench's other change is the ``+reg_period_ns`` plusarg, which sets the register clock's starting period as ``+period_ns`` sets that of ``clk_core``, so that the gate-level runs' power-up is timed at their own register clock.
-
 The model quantizes each sample with exact integer arithmetic in units of 2\ :sup:`-48` with a sticky bit, which is exact at every rounding point of INT8 and E4M3. It passes the bytes through the nine-stage network from the switch bits, places the four words with ``group_base``, ``inner``, the offsets, the step and the group settings, and closes blocks after 128 beats, at the frame's last beat, at an early frame start and when ``CONTROL.enable`` is cleared. A closed block gives tile rows 0 to T. Rows that no word wrote read as zero. Bytes of a written row that the block did not write take the last value written at that place in the same half, where the halves alternate block by block from the last core reset. Bytes never written since power-up or since a core reset are not compared.
 
 The routing function uses the looping algorithm, one level of subnetworks at a time, and every run starts with a self-test that routes random permutations and checks them through the network, and that quantizes a list of hand-worked values. A failing self-test fails the run.
@@ -46,6 +37,15 @@ Port rules checked in every run:
 * Control outputs are never unknown once reset has acted, and ``scan_out`` is low.
 
 Inputs are driven on the falling edge of ``clk_core`` and handshakes are judged on the values the next rising edge sees, which keeps the testbench free of races in both simulators. The register initiator samples on falling edges and answers one ``clk_reg`` cycle later, as an initiator clocked on rising edges would. Address and write data are scrambled once the request falls.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The interface specification (section Resets) gives ``rst_core_n`` a minimum low time of 8 ``clk_core`` and 4 ``clk_reg`` cycles and ``rst_reg_n`` one of 4 ``clk_reg`` and 4 ``clk_core`` cycles, and asks for both pins low together at power-up for their minimum times. Every run powers up with both pins low from time zero and releases each at exactly its minimum for the run's periods, as the clocks are drawn with each half period rounded to 1 ps: 20 ns for both pins with the 5 ns register clock at every ``clk_core`` period of the layouts, and 20.024 ns in the gate-level runs, whose register clock runs at 5.006 ns. In ``workload`` the register port's first request rises at 40.3 ns after either power-up, since it waits on the register clock, and of the twelve runs only ``reset_core`` changes its cycle count (record r016).
+
+The bench measures both clocks' periods between rising edges and, whenever either pin rises, fails the run if the pin was low for less than its minimum at the longer of the periods seen as it fell and as it rose, or if either period could not yet be measured. The power-up's low time from time zero counts like any other. Each run prints how many pulses it checked (``N reset pulses checked against their minimum lengths``). The sign-off fault ``short_power_up`` plants the power-up of release 1.5 (``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, ``rst_reg_n`` for 4.5 ``clk_reg`` cycles) and sees ``workload`` fail with ``rst_core_n low for 12.699 ns from 0.000 ns, shorter than the specified minimum`` (``make bench-rtl BENCH_TEST=workload`` on the planted copy).
+
+The check also found the core resets of ``reset_core`` shorter than the minimum: they held the pin for 8 ``clk_core`` cycles, or 13 in the second round of the mid-traffic reset, that is 8.3 or 13.5 ns against 20 ns, and 40 of them failed before the run stopped. They now last the minimum, and the second round's 5 ``clk_core`` cycles longer. Every other pulse of the bench already met its minimum, among them the core reset in which ``reset_core`` raises an enable four ``clk_reg`` cycles in, since the request rises after the pin has been low for 20 ns. The bench's other change is the ``+reg_period_ns`` plusarg, which sets the register clock's starting period as ``+period_ns`` sets that of ``clk_core``, so that the gate-level runs' power-up is timed at their own register clock.
 
 Runs
 ----
