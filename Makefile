@@ -167,13 +167,13 @@ doc-images: build/picture/placed.png build/picture/final.png build/picture/eco_f
 # the base, the 1.0 GHz and the 1.05 GHz revisions, the derivative, its metal revision and the second stepping are built
 # to GDS, then each gets the whole sign-off and the own checks, the hand-off views of all six are timed in a parent
 # against flat timing in both modes, and the mutant survivors' proofs rerun. SIGNOFF_FLAGS passes --record or --release
-# to the six runs. The base's SDF files come first, because the sign-off faults of the gate-level runs plant their
-# delays in them.
+# to the six runs. The base's and the stepping's SDF files and start states come first, because the sign-off faults of
+# their gate-level runs plant their delays in them or run on them before the layouts' own checks write them.
 .PHONY: signoff signoff-run signoff-run-eco signoff-run-fast signoff-run-compact signoff-run-compact-metal signoff-run-stepping2
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(FAST_FINAL).def $(FAST_FINAL).gds compact-gds \
   metal-gds stepping2-gds
-	$(MAKE) --no-print-directory base-gate-sim-files
+	$(MAKE) --no-print-directory base-gate-sim-files stepping2-gate-sim-files
 	scripts/run_steps.sh signoff-run clock-check vt-share sram-power scan-sim-final four-state-final base-gate-sim base-gate-sim-unknown \
 	  signoff-run-eco eco-own-checks signoff-run-fast fast-own-checks signoff-run-compact compact-own-checks \
 	  signoff-run-compact-metal metal-own-checks signoff-run-stepping2 stepping2-own-checks parent-check formal-survivors
