@@ -51,8 +51,8 @@ rebun_tlp_compact_metal,synth_cells,52111
 rebun_tlp_compact_metal,timed_endpoints,52422
 rebun_tlp_compact_metal,wire_length_um,414068
 rebun_tlp_eco,bench_patch_beats_per_cycle,1
-rebun_tlp_eco,bench_workload_end_ns,7348
-rebun_tlp_eco,bench_workload_start_ns,1589
+rebun_tlp_eco,bench_workload_end_ns,7343
+rebun_tlp_eco,bench_workload_start_ns,1584
 rebun_tlp_eco,bench_write_latency_cycles,10
 rebun_tlp_eco,cell_area_um2,9793.65
 rebun_tlp_eco,core_area_um2,23384
@@ -62,7 +62,7 @@ rebun_tlp_eco,exceptions,8
 rebun_tlp_eco,hold_slack_ns,0.00105
 rebun_tlp_eco,max_delays_ns,1
 rebun_tlp_eco,period_ns,1
-rebun_tlp_eco,power_mw,58.0096
+rebun_tlp_eco,power_mw,57.4635
 rebun_tlp_eco,setup_slack_ns,0.026576
 rebun_tlp_eco,synth_cells,59956
 rebun_tlp_eco,timed_endpoints,52422
@@ -79,14 +79,14 @@ rebun_tlp_fast,exceptions,8
 rebun_tlp_fast,hold_slack_ns,0.005781
 rebun_tlp_fast,max_delays_ns,1
 rebun_tlp_fast,period_ns,0.9524
-rebun_tlp_fast,power_mw,61.203
+rebun_tlp_fast,power_mw,61.2029
 rebun_tlp_fast,setup_slack_ns,0.022109
 rebun_tlp_fast,synth_cells,59956
 rebun_tlp_fast,timed_endpoints,52422
 rebun_tlp_fast,wire_length_um,409877
 rebun_tlp_stepping2,bench_patch_beats_per_cycle,1
-rebun_tlp_stepping2,bench_workload_end_ns,7348
-rebun_tlp_stepping2,bench_workload_start_ns,1589
+rebun_tlp_stepping2,bench_workload_end_ns,7343
+rebun_tlp_stepping2,bench_workload_start_ns,1584
 rebun_tlp_stepping2,bench_write_latency_cycles,10
 rebun_tlp_stepping2,cell_area_um2,9908.1
 rebun_tlp_stepping2,core_area_um2,18761.5
@@ -96,7 +96,7 @@ rebun_tlp_stepping2,exceptions,8
 rebun_tlp_stepping2,hold_slack_ns,0.009422
 rebun_tlp_stepping2,max_delays_ns,1
 rebun_tlp_stepping2,period_ns,1
-rebun_tlp_stepping2,power_mw,56.5617
+rebun_tlp_stepping2,power_mw,56.2671
 rebun_tlp_stepping2,setup_slack_ns,0.037776
 rebun_tlp_stepping2,synth_cells,52626
 rebun_tlp_stepping2,timed_endpoints,52422
