@@ -317,3 +317,79 @@ Weaknesses
 * The bench drives ``rst_reg_n`` at a fixed phase of ``clk_reg`` and ``rst_core_n`` mostly at a fixed phase of ``clk_core``, and the acknowledge level changes a few ``clk_core`` cycles after a ``clk_reg`` edge, so the acknowledge synchronizer and the register reset synchronizer took no timing-check violation in any run, and the core reset synchronizer one at each corner of one layout. Those crossings rest on the crossing check of sign-off and on the zero-delay runs at other clock ratios.
 * One register clock period, 5.006 ns, and one start state, seed 1, are among the own checks. The register clock at exactly 200 MHz is covered by the zero-delay runs and static timing only.
 * The core resets of ``reset_core`` are now 20 ns long, so that run no longer exercises core resets shorter than the minimum, which the specification does not define.
+
+Clean-checkout run
+------------------
+
+A clean clone of commit ab0c29a in the project's parent folder, beside the locked limits, with ``build/`` empty, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 10:37 to 14:19 UTC on 27 December (13,323 s): 19 of 20 steps passed, and the second stepping's sign-off failed. Every sign-off run compared the lock.
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   ERROR faults       11 of 13 items passed, 80 s
+   SIGNOFF FAIL rebun_tlp_stepping2 (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+   gate-sim base PASS: 14 runs (207 s)
+   gate-sim base PASS: 4 runs (160 s)
+   gate-sim eco PASS: 14 runs (293 s)
+   gate-sim eco PASS: 4 runs (175 s)
+   gate-sim fast PASS: 14 runs (199 s)
+   gate-sim fast PASS: 4 runs (164 s)
+   gate-sim compact PASS: 14 runs (239 s)
+   gate-sim compact PASS: 4 runs (178 s)
+   gate-sim metal PASS: 14 runs (240 s)
+   gate-sim metal PASS: 4 runs (163 s)
+   gate-sim stepping2 PASS: 14 runs (172 s)
+   gate-sim stepping2 PASS: 4 runs (131 s)
+   failed steps: signoff-run-stepping2
+   19 passed, 1 failed
+
+The two faults that did not run are the stepping's new ones, ``stepping2_gate_sim_synchronizer_missing`` and ``stepping2_gate_sim_register_clock_still``. Sign-off runs a fault's command without the fault first, and there it failed with ``stepping2-gate-sim-built FAIL: build/gate_sim/stepping2/start.v is missing``: ``make signoff`` wrote the base's SDF files and start state before the sign-off runs, but the stepping's only in its own checks, which come after its sign-off run. Commit 06c1598 makes ``make signoff`` write the stepping's too. The stepping's other 28 checks passed, and so did all its own checks, its gate-level runs and its all-unknown runs among them. Every other configuration caught every fault: 10 of 10 for the base, 14 of 14 for each ECO revision, 11 of 11 for the compact derivative and 12 of 12 for the metal revision, the bench's ``short_power_up`` among them. The parent check of every layout in both modes took 269 s and the survivors' proofs 465 s, and both passed.
+
+After the run the six final DEF files had the hashes of record r014, and ``git status`` showed ``runs/signoff.csv`` changed: the rows that ``--record`` writes moved for the 1.0 GHz revision (``bench_workload_start_ns`` 1589 to 1584, ``bench_workload_end_ns`` 7348 to 7343, ``power_mw`` 58.0096 to 57.4635), for the stepping (the same window, ``power_mw`` 56.5617 to 56.2671) and, in its last digit, for the 1.05 GHz revision (``power_mw`` 61.203 to 61.2029). Those rows are committed with commit cf1ac36. In sign-off's bench runs at 1.0 ns the workload window now starts and ends 5 ns earlier; the project's simulator, with the same bench at 1.0 ns on the RTL, keeps 1,589 to 7,348 ns with either power-up, and the difference between the two simulators was not traced. The stepping's 56.27 mW stays under its goal of 57.4 mW.
+
+Release runs
+------------
+
+Beside the record run, a second clean clone of commit ab0c29a with an empty ``build/`` of its own built the six layouts (``make`` of the six final DEF and GDS files, ``THREADS=4``, 11:11 to 11:28 UTC), wrote every layout's gate-level SDF files and start state (``make NAME-gate-sim-files``), and found the six final DEF hashes equal to record r014's. ``signoff run --release`` then ran on each configuration, one at a time, each with its own ``--out``, while the record run went on in the other clone. After the last one ``git status`` in the clone was clean and the hashes unchanged.
+
+.. list-table:: Release runs at commit ab0c29a
+   :header-rows: 1
+
+   * - Configuration
+     - Time (UTC)
+     - Result
+   * - ``signoff/rebun_tlp.toml``
+     - 11:29 to 11:51
+     - SIGNOFF PASS, 30 passed (record 19 of 19 compared, faults 10 of 10), nothing open
+   * - ``signoff/rebun_tlp_eco.toml``
+     - 11:51 to 12:12
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 14 of 14), nothing open
+   * - ``signoff/rebun_tlp_fast.toml``
+     - 12:12 to 12:38
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 14 of 14), nothing open
+   * - ``signoff/rebun_tlp_compact.toml``
+     - 12:38 to 12:58
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 11 of 11), nothing open
+   * - ``signoff/rebun_tlp_compact_metal.toml``
+     - 12:58 to 13:35
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 12 of 12), nothing open
+   * - ``signoff/rebun_tlp_stepping2.toml``
+     - 13:35 to 13:59
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 13 of 13), nothing open
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_stepping2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release runs compared the figures with the rows of ``runs/signoff.csv`` as committed at ab0c29a, within sign-off's 2%. The two runs overlapped, so the machine ran two sign-offs at once for most of the time (load average up to 27 on 15 cores); no check timed out.
+
+Release 1.6 is not declared on these runs, because the clean-checkout run did not pass as a whole: the stepping's sign-off in that run failed on a file that ``make signoff`` did not yet write. It waits for a clean-checkout run of a commit with the fix of commit 06c1598, followed by the six release runs.
