@@ -41,7 +41,7 @@ Inputs are driven on the falling edge of ``clk_core`` and handshakes are judged 
 Reset lengths
 ~~~~~~~~~~~~~
 
-The interface specification (section Resets) gives ``rst_core_n`` a minimum low time of 8 ``clk_core`` and 4 ``clk_reg`` cycles and ``rst_reg_n`` one of 4 ``clk_reg`` and 4 ``clk_core`` cycles, and asks for both pins low together at power-up for their minimum times. Every run powers up with both pins low from time zero and releases each at exactly its minimum for the run's periods, as the clocks are drawn with each half period rounded to 1 ps: 20 ns for both pins with the 5 ns register clock at every ``clk_core`` period of the layouts, and 20.024 ns in the gate-level runs, whose register clock runs at 5.006 ns. In ``workload`` at 1041.6 ps the register port's first request rises at 40.3 ns after either power-up, since it waits on the register clock, and of the twelve runs only ``reset_core`` changes its cycle count (record r016). At 1.0 ns, sign-off's bench runs of the 1.0 GHz revision and the stepping now place the workload window 5 ns earlier than before, from 1,584 to 7,343 ns, while the project's simulator keeps it at 1,589 to 7,348 ns with either power-up. That difference between the two simulators was not traced.
+The interface specification (section Resets) gives ``rst_core_n`` a minimum low time of 8 ``clk_core`` and 4 ``clk_reg`` cycles and ``rst_reg_n`` one of 4 ``clk_reg`` and 4 ``clk_core`` cycles, and asks for both pins low together at power-up for their minimum times. Every run powers up with both pins low from time zero and releases each at exactly its minimum for the run's periods, as the clocks are drawn with each half period rounded to 1 ps: 20 ns for both pins with the 5 ns register clock at every ``clk_core`` period of the layouts, and 20.024 ns in the gate-level runs, whose register clock runs at 5.006 ns. In ``workload`` at 1041.6 ps the register port's first request rises at 40.3 ns after either power-up, since it waits on the register clock, and of the twelve runs only ``reset_core`` changes its cycle count (record r016). At 1.0 ns, sign-off's bench runs of the 1.0 GHz revision and the stepping now place the workload window 5 ns earlier than before, from 1,584 to 7,343 ns, while the project's simulator keeps it at 1,589 to 7,348 ns with either power-up. The difference is the bench's: at 1.0 ns the release at 20.000 ns falls on a falling ``clk_core`` edge, and whether the ``wait_core(6)`` that follows counts that edge depends on the simulator's order of events at that instant. Sign-off's simulator counts it and the project's does not, so the first register access starts at 30.3 or at 35.3 ns and the run that follows is the same one register clock period apart. Since the bench draws the data of its idle ``clk_core`` cycles from the same random stream as its tests' scales and samples, the five fewer idle cycles also change the workload's data, and the power estimates of the 1.0 GHz revision and the stepping moved by 0.9% and 0.5% with it (record r016, section Workload window at 1.0 ns).
 
 The bench measures both clocks' periods between rising edges and, whenever either pin rises, fails the run if the pin was low for less than its minimum at the longer of the periods seen as it fell and as it rose, or if either period could not yet be measured. The power-up's low time from time zero counts like any other. Each run prints how many pulses it checked (``N reset pulses checked against their minimum lengths``). The sign-off fault ``short_power_up`` plants the power-up of release 1.5 (``rst_core_n`` for 12 ``clk_core`` cycles and 0.2 ns, ``rst_reg_n`` for 4.5 ``clk_reg`` cycles) and sees ``workload`` fail with ``rst_core_n low for 12.699 ns from 0.000 ns, shorter than the specified minimum`` (``make bench-rtl BENCH_TEST=workload`` on the planted copy).
 

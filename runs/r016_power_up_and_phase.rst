@@ -317,6 +317,24 @@ Weaknesses
 * The bench drives ``rst_reg_n`` at a fixed phase of ``clk_reg`` and ``rst_core_n`` mostly at a fixed phase of ``clk_core``, and the acknowledge level changes a few ``clk_core`` cycles after a ``clk_reg`` edge, so the acknowledge synchronizer and the register reset synchronizer took no timing-check violation in any run, and the core reset synchronizer one at each corner of one layout. Those crossings rest on the crossing check of sign-off and on the zero-delay runs at other clock ratios.
 * One register clock period, 5.006 ns, and one start state, seed 1, are among the own checks. The register clock at exactly 200 MHz is covered by the zero-delay runs and static timing only.
 * The core resets of ``reset_core`` are now 20 ns long, so that run no longer exercises core resets shorter than the minimum, which the specification does not define.
+* At a ``clk_core`` period of 1.0 ns the power-up releases both pins at 20.000 ns, the instant of a falling ``clk_core`` edge, and the bench's wait that follows counts that edge or not by the simulator's order of events (section Workload window at 1.0 ns). The design's inputs are the same either way up to a shift of 5 ns, but the bench draws its idle stream data and its test data from one random stream, so the shift changes the workload's scales and samples and with them the power estimate of the 1.0 GHz revision and the stepping.
+
+Workload window at 1.0 ns
+-------------------------
+
+With the power-up at the specified minimum, sign-off's bench runs at 1.0 ns place the workload window at 1,584 to 7,343 ns and the project's simulator at 1,589 to 7,348 ns. A probe traced the difference on a scratch copy of the bench at commit f1e1db0 with three ``$display`` lines in ``power_up()``, after the release, after ``wait_core(6)`` and after the two ``clk_reg`` falling edges that follow, and one in ``write_register`` for the scale table. The copy was built with the command line of sign-off's bench build (from its ``build.log.cmd``) and run with ``+test=workload +period_ns=1.0``, and run with the project's simulator as ``make bench-rtl`` runs it:
+
+.. code-block:: text
+
+   sign-off's simulator                          project's simulator
+   released at 20.000 ns                         released at 20.000 ns
+   wait_core(6) ends at 25.000 ns                wait_core(6) ends at 26.000 ns
+   power_up reads ID from 30.300 ns              power_up reads ID from 35.300 ns
+   FIGURE workload_start_ns 1584.000             FIGURE workload_start_ns 1589.000
+
+At 1.0 ns ``clk_core`` falls at every whole nanosecond, so the release at 20.000 ns and a falling edge are scheduled for the same instant. Sign-off's simulator resumes the bench's ``@(negedge clk_core)`` before the clock toggles and counts the edge at 20 ns, and the project's simulator toggles the clock first and counts from 21 ns. The two register clock falling edges after the sixth core edge are then 25.3 and 30.3 ns or 30.3 and 35.3 ns, so every later event of the run moves by one register clock period, which is five ``clk_core`` periods. At 1041.6 and 952.4 ps no clock edge falls at 20 ns, and both simulators end the wait at 26.050 ns (1041.6 ps, also probed). The design sees the release 0.5 ns before a rising edge in both, so its reset is the same.
+
+The power figures moved with the window (1.0 GHz revision 58.0096 to 57.4635 mW, stepping 56.5617 to 56.2671 mW) because the bench draws the garbage data of every idle ``clk_core`` cycle from the same random stream as the scales and samples of its tests. Five idle cycles fewer before ``load_scales`` change every value that follows: in the probe the first scale write is ``00da3ead`` in sign-off's order of events and ``005d40a8`` with ``#0.001`` inserted after the release, which gives the project's order. On the 1.0 GHz revision's final netlist, sign-off's activity bench of the release run (its ``flat.sv``, built with its command line) counted 59,893,178 toggles in the window 1,584 to 7,343 ns with the bench as released, and 61,686,992 in 1,589 to 7,348 ns with that ``#0.001``: the same workload with other data takes 3% more toggles. The power estimate therefore carries about 1% of data dependence, and the bench's timing at 1.0 ns depends on the simulator's order of events at the release. Neither was changed: the bench stays as released with this job.
 
 Clean-checkout run
 ------------------
@@ -349,7 +367,7 @@ A clean clone of commit ab0c29a in the project's parent folder, beside the locke
 
 The two faults that did not run are the stepping's new ones, ``stepping2_gate_sim_synchronizer_missing`` and ``stepping2_gate_sim_register_clock_still``. Sign-off runs a fault's command without the fault first, and there it failed with ``stepping2-gate-sim-built FAIL: build/gate_sim/stepping2/start.v is missing``: ``make signoff`` wrote the base's SDF files and start state before the sign-off runs, but the stepping's only in its own checks, which come after its sign-off run. Commit 06c1598 makes ``make signoff`` write the stepping's too. The stepping's other 28 checks passed, and so did all its own checks, its gate-level runs and its all-unknown runs among them. Every other configuration caught every fault: 10 of 10 for the base, 14 of 14 for each ECO revision, 11 of 11 for the compact derivative and 12 of 12 for the metal revision, the bench's ``short_power_up`` among them. The parent check of every layout in both modes took 269 s and the survivors' proofs 465 s, and both passed.
 
-After the run the six final DEF files had the hashes of record r014, and ``git status`` showed ``runs/signoff.csv`` changed: the rows that ``--record`` writes moved for the 1.0 GHz revision (``bench_workload_start_ns`` 1589 to 1584, ``bench_workload_end_ns`` 7348 to 7343, ``power_mw`` 58.0096 to 57.4635), for the stepping (the same window, ``power_mw`` 56.5617 to 56.2671) and, in its last digit, for the 1.05 GHz revision (``power_mw`` 61.203 to 61.2029). Those rows are committed with commit cf1ac36. In sign-off's bench runs at 1.0 ns the workload window now starts and ends 5 ns earlier; the project's simulator, with the same bench at 1.0 ns on the RTL, keeps 1,589 to 7,348 ns with either power-up, and the difference between the two simulators was not traced. The stepping's 56.27 mW stays under its goal of 57.4 mW.
+After the run the six final DEF files had the hashes of record r014, and ``git status`` showed ``runs/signoff.csv`` changed: the rows that ``--record`` writes moved for the 1.0 GHz revision (``bench_workload_start_ns`` 1589 to 1584, ``bench_workload_end_ns`` 7348 to 7343, ``power_mw`` 58.0096 to 57.4635), for the stepping (the same window, ``power_mw`` 56.5617 to 56.2671) and, in its last digit, for the 1.05 GHz revision (``power_mw`` 61.203 to 61.2029). Those rows are committed with commit cf1ac36. In sign-off's bench runs at 1.0 ns the workload window now starts and ends 5 ns earlier; the project's simulator, with the same bench at 1.0 ns on the RTL, keeps 1,589 to 7,348 ns with either power-up (section Workload window at 1.0 ns traces the difference). The stepping's 56.27 mW stays under its goal of 57.4 mW.
 
 Release runs
 ------------
