@@ -164,13 +164,15 @@ The targets that serve every layout are these.
    * - second stepping
      - the floorplan and spare checks of the derivative, equivalence of the routed netlist with the stepping's synthesis and of that synthesis with revision 2's RTL, and the leakage at SS, TT and FF
 
-After the six sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the six sign-off runs. The metal revision's run takes 30 to 38 minutes (records r013 and r014), most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout with ``THREADS=8`` took 121 minutes on 15 cores (record r014), and 175 minutes with the gate-level runs and their faults (record r015).
+After the six sign-off runs, ``make signoff`` times every layout's hand-off views in a parent in the functional and the shift mode, and reruns the proofs of the mutant survivors. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the six sign-off runs. The metal revision's run takes 30 to 38 minutes (records r013 and r014), most of it in the equivalence with revision 2's synthesis, and a whole run from a clean checkout with ``THREADS=8`` took 121 minutes on 15 cores (record r014), 175 minutes with the gate-level runs and their faults (record r015), and 154 minutes with the all-unknown runs as well, beside the six release runs in another clone (record r016).
 
 Release 1.3 was signed off from a clean checkout of commit 071f9be beside the locked limits (record r012). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all five layouts, and the own checks, the parent check of every layout in both modes and the survivors' proofs passed. ``signoff run --release`` then gave SIGNOFF PASS for each of the five with nothing open, and ``tb/pending`` lists nothing. The four layouts of release 1.2 rebuild with its DEF, netlist, database and SPEF byte for byte, and with GDS files that differ only in their dates. The figures of the targets table in ``README.rst`` come from the runs of commit 071f9be, and records r011 and r012 give the same figures for the four released layouts. The derivative's setup slack at 1000 ps is the exception, which ``make compact-probe-1000`` gave at commit 9a7889e.
 
 Release 1.4 was signed off from a clean checkout of commit 0c6ba3c beside the locked limits (record r014). ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, and the sign-off rows in ``runs/signoff.csv`` came out unchanged. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. All six layouts rebuilt with the DEF files of records r012 and r013 (the five released layouts' as in release 1.3, the stepping's as in record r013's clean-checkout run).
 
-Release 1.5 holds the six layouts of release 1.4 and was signed off from a clean checkout of commit b0ca8cc beside the locked limits (record r015), with the gate-level runs with extracted delays (section Gate-level simulation) among every layout's own checks. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, the sign-off rows in ``runs/signoff.csv`` came out unchanged, and the six final DEF files have the hashes of record r014. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. The figures of the targets table in ``README.rst`` come from the runs of commit b0ca8cc.
+Release 1.5 holds the six layouts of release 1.4 and was signed off from a clean checkout of commit b0ca8cc beside the locked limits (record r015), with the gate-level runs with extracted delays (section Gate-level simulation) among every layout's own checks. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs passed, the sign-off rows in ``runs/signoff.csv`` came out unchanged, and the six final DEF files have the hashes of record r014. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing.
+
+Release 1.6 holds the same six layouts and was signed off from a clean checkout of commit f1e1db0 beside the locked limits (record r016). The bench powers up with both reset pins at their specified minimum and checks every reset pulse that it drives, the gate-level runs sweep the register clock's phase, and the runs from an all-unknown start are among every layout's own checks (section Gate-level simulation). ``make signoff SIGNOFF_FLAGS=--record`` passed all 20 steps: SIGNOFF PASS for all six layouts, every own check, the parent check of every layout in both modes and the survivors' proofs. The sign-off rows in ``runs/signoff.csv`` came out as committed, with the 1.0 GHz revision's and the stepping's workload window and power as the new power-up gives them, and the six final DEF files have the hashes of record r014. ``signoff run --release`` then gave SIGNOFF PASS for each of the six with nothing open, and ``tb/pending`` lists nothing. The figures of the targets table in ``README.rst`` come from the runs of commit f1e1db0.
 
 The outline of the base was fixed from the first synthesis, which chose four descriptor entries (record r002, and the implementation plan, section Floorplan). The compact derivative's outline target, a die of at most 20,000 um\ :sup:`2` at about 60% utilization, takes the place of the specification's 48% for the derivative alone (the implementation plan, section Compact derivative). The project's floorplan check holds the derivative to it, not the sign-off limits. In the base and the 1.0 GHz revision, hold at FF is closed with 1.1 ps in hand on a scan input, and four SRAM write pins hold under the 5 ps that the 1.05 GHz revision and the compact derivative keep for the typical-only view (section Revisions).
 
@@ -423,7 +425,7 @@ The register port is a four-phase level handshake on ``clk_reg``, and the regist
 Power and drop
 --------------
 
-The figures come from the whole sign-off of each revision (the base and the 1.0 GHz revision in records r007 and r009, the 1.05 GHz revision in record r009, the compact derivative in record r010), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base, 3.11 to 3.14 mW at 1.0 GHz, 3.24 to 3.28 mW at 1.05 GHz and 3.005 mW or more in the derivative, so the SRAM share and the drop are estimates.
+The figures come from the whole sign-off of each revision (the base and the 1.0 GHz revision in records r007 and r009, the 1.05 GHz revision in record r009, the compact derivative in record r010), at TT and 0.7 V in the bench workload, each with ``clk_core`` at its own period. The 1.0 GHz revision's power and leakage are those of the release 1.6 runs (record r016), which the bench's power-up at the specified minimum moved from 58.0 mW, since at 1.0 ns it gives the workload other scales and samples (record r016, section Workload window at 1.0 ns). The SRAM power rests on the register file's Liberty and the sign-off power setting, which together take each SRAM at 3.00 to 3.03 mW in the base, 3.11 to 3.14 mW at 1.0 GHz, 3.24 to 3.28 mW at 1.05 GHz and 3.005 mW or more in the derivative, so the SRAM share and the drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +437,7 @@ The figures come from the whole sign-off of each revision (the base and the 1.0 
      - Compact derivative
    * - power in the workload
      - 56.3 mW
-     - 58.0 mW
+     - 57.5 mW
      - 61.2 mW
      - 57.4 mW
    * - of which the eight SRAMs
@@ -450,7 +452,7 @@ The figures come from the whole sign-off of each revision (the base and the 1.0 
      - 9.2 mW
    * - of which leakage
      - 1.115 mW
-     - 1.115 mW
+     - 1.116 mW
      - 1.117 mW
      - 1.117 mW
    * - static drop, worst rail
@@ -464,7 +466,7 @@ The figures come from the whole sign-off of each revision (the base and the 1.0 
      - 1.41% (9.9 mV)
      - 1.55% (10.8 mV)
 
-The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. In the compact derivative the worst VDD point is a lane register in the north half of the west region, where its cells are densest, and the worst VSS point is again bank 5. The derivative takes 1.1 mW more than the base, 0.9 mW of it in its clock network, whose tree was built again on the derivative's placement. That difference, 0.878 mW (9.223 mW against 8.345 mW in record r011), lies in about 317 buffers that the tree builder added to the tap trees of the two west quadrants to balance the gated branches (section Clock network, from ``make clock-study``). Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 232 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
+The worst point of each rail is the supply pin of SRAM bank 5 in the north row, in every revision, and the worst standard-cell pins lie in the north half of the bank columns. In the compact derivative the worst VDD point is a lane register in the north half of the west region, where its cells are densest, and the worst VSS point is again bank 5. The derivative takes 1.1 mW more than the base, 0.9 mW of it in its clock network, whose tree was built again on the derivative's placement. That difference, 0.878 mW (9.223 mW against 8.345 mW in record r011), lies in about 317 buffers that the tree builder added to the tap trees of the two west quadrants to balance the gated branches (section Clock network, from ``make clock-study``). Leakage is taken at TT, where the 288 SLVT cells of the 1.05 GHz revision add 2 uW. At SS it would be several times higher in every revision, and was not computed. Four copies take about 225 mW in the workload at the base's period, 230 mW at 1.0 GHz and 245 mW at 1.05 GHz. The block's drop is counted from the M8 feed points, so the parent's own drop down to M8 adds to it, and the two must share the chip's drop budget.
 
 Scan
 ----
@@ -939,7 +941,7 @@ Of 53,020 standard cells without fill and taps, 39,751 are RVT (75.0%) and 13,26
 Power and leakage
 ~~~~~~~~~~~~~~~~~
 
-In the workload at TT the stepping takes 56.56 mW at 1.0 GHz against the derivative's 57.41 mW at 960 MHz, within the goal of 57.4 mW.
+In the workload at TT the stepping takes 56.27 mW at 1.0 GHz against the derivative's 57.41 mW at 960 MHz, within the goal of 57.4 mW (release 1.6 runs, record r016; 56.56 mW before the bench's power-up at the specified minimum gave the workload at 1.0 ns other data).
 
 .. list-table::
    :header-rows: 1
@@ -949,22 +951,22 @@ In the workload at TT the stepping takes 56.56 mW at 1.0 GHz against the derivat
      - Second stepping, 1.0 GHz
    * - total
      - 57.41 mW
-     - 56.56 mW
+     - 56.27 mW
    * - SRAMs, with the 0.3 mW setting each
      - 24.20 mW
-     - 25.06 mW
+     - 25.02 mW
    * - clock network
      - 9.22 mW
      - 8.45 mW
    * - registers
      - 13.39 mW
-     - 13.52 mW
+     - 13.33 mW
    * - other logic
      - 10.60 mW
-     - 9.53 mW
+     - 9.46 mW
    * - leakage
      - 1.117 mW
-     - 1.069 mW
+     - 1.068 mW
 
 The leakage of every cell at each corner comes from the project's own script (``make stepping2-leakage``, ``scripts/power/leakage_corners.tcl``), one corner a session. The register file has a typical view only, so its leakage (1,031.2 uW for the eight) is the same at every corner and is an estimate.
 
@@ -992,7 +994,7 @@ The leakage of every cell at each corner comes from the project's own script (``
      - 1,074.4 uW
      - 1,050.1 uW
 
-The static drop reads 1.58% on the worst rail (11.0 mV), against the derivative's 1.55%. Four copies take about 226 mW in the workload at 1.0 GHz, less than four copies of the derivative at 960 MHz.
+The static drop reads 1.57% on the worst rail (11.0 mV), against the derivative's 1.55%. Four copies take about 225 mW in the workload at 1.0 GHz, less than four copies of the derivative at 960 MHz.
 
 Figures
 ~~~~~~~

@@ -151,7 +151,7 @@ Each row is one run of the flow. Setup and hold slack are at the SS corner, in t
      - the six layouts of records r012 and r013
      - ``r015_gate_level_runs.rst``
    * - r016
-     - gate-level runs of the six layouts with the bench's power-up at the specified minimum and ``clk_reg`` at 5.006 ns, 84 of 84 pass, and from an all-unknown start, 24 of 24 pass; a check of every reset pulse in the bench; clean-checkout run of commit ab0c29a with ``--record``, 19 of 20 steps (the stepping's two new faults found its start state not yet written), and the six release runs of that commit in a second clean clone, PASS, DEF files unchanged
+     - gate-level runs of the six layouts with the bench's power-up at the specified minimum and ``clk_reg`` at 5.006 ns, 84 of 84 pass, and from an all-unknown start, 24 of 24 pass; a check of every reset pulse in the bench; clean-checkout run of commit ab0c29a with ``--record``, 19 of 20 steps (the stepping's two new faults found its start state not yet written), and the six release runs of that commit in a second clean clone, PASS, DEF files unchanged; the workload window that sign-off's simulator moves at 1.0 ns traced to the bench; release 1.6: the six from a clean checkout of commit f1e1db0 with ``--record``, 20 of 20 steps, and then under ``--release``, PASS, DEF files and sign-off rows unchanged
      - 0 (+37.8, stepping)
      - 0
      - +9.4 (FF, stepping)

@@ -336,8 +336,8 @@ At 1.0 ns ``clk_core`` falls at every whole nanosecond, so the release at 20.000
 
 The power figures moved with the window (1.0 GHz revision 58.0096 to 57.4635 mW, stepping 56.5617 to 56.2671 mW) because the bench draws the garbage data of every idle ``clk_core`` cycle from the same random stream as the scales and samples of its tests. Five idle cycles fewer before ``load_scales`` change every value that follows: in the probe the first scale write is ``00da3ead`` in sign-off's order of events and ``005d40a8`` with ``#0.001`` inserted after the release, which gives the project's order. On the 1.0 GHz revision's final netlist, sign-off's activity bench of the release run (its ``flat.sv``, built with its command line) counted 59,893,178 toggles in the window 1,584 to 7,343 ns with the bench as released, and 61,686,992 in 1,589 to 7,348 ns with that ``#0.001``: the same workload with other data takes 3% more toggles. The power estimate therefore carries about 1% of data dependence, and the bench's timing at 1.0 ns depends on the simulator's order of events at the release. Neither was changed: the bench stays as released with this job.
 
-Clean-checkout run
-------------------
+Clean-checkout run of commit ab0c29a
+------------------------------------
 
 A clean clone of commit ab0c29a in the project's parent folder, beside the locked limits, with ``build/`` empty, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 10:37 to 14:19 UTC on 27 December (13,323 s): 19 of 20 steps passed, and the second stepping's sign-off failed. Every sign-off run compared the lock.
 
@@ -369,8 +369,8 @@ The two faults that did not run are the stepping's new ones, ``stepping2_gate_si
 
 After the run the six final DEF files had the hashes of record r014, and ``git status`` showed ``runs/signoff.csv`` changed: the rows that ``--record`` writes moved for the 1.0 GHz revision (``bench_workload_start_ns`` 1589 to 1584, ``bench_workload_end_ns`` 7348 to 7343, ``power_mw`` 58.0096 to 57.4635), for the stepping (the same window, ``power_mw`` 56.5617 to 56.2671) and, in its last digit, for the 1.05 GHz revision (``power_mw`` 61.203 to 61.2029). Those rows are committed with commit cf1ac36. In sign-off's bench runs at 1.0 ns the workload window now starts and ends 5 ns earlier; the project's simulator, with the same bench at 1.0 ns on the RTL, keeps 1,589 to 7,348 ns with either power-up (section Workload window at 1.0 ns traces the difference). The stepping's 56.27 mW stays under its goal of 57.4 mW.
 
-Release runs
-------------
+Release runs at commit ab0c29a
+------------------------------
 
 Beside the record run, a second clean clone of commit ab0c29a with an empty ``build/`` of its own built the six layouts (``make`` of the six final DEF and GDS files, ``THREADS=4``, 11:11 to 11:28 UTC), wrote every layout's gate-level SDF files and start state (``make NAME-gate-sim-files``), and found the six final DEF hashes equal to record r014's. ``signoff run --release`` then ran on each configuration, one at a time, each with its own ``--out``, while the record run went on in the other clone. After the last one ``git status`` in the clone was clean and the hashes unchanged.
 
@@ -411,3 +411,82 @@ Beside the record run, a second clean clone of commit ab0c29a with an empty ``bu
 The release runs compared the figures with the rows of ``runs/signoff.csv`` as committed at ab0c29a, within sign-off's 2%. The two runs overlapped, so the machine ran two sign-offs at once for most of the time (load average up to 27 on 15 cores); no check timed out.
 
 Release 1.6 is not declared on these runs, because the clean-checkout run did not pass as a whole: the stepping's sign-off in that run failed on a file that ``make signoff`` did not yet write. It waits for a clean-checkout run of a commit with the fix of commit 06c1598, followed by the six release runs.
+
+Clean-checkout run of commit f1e1db0
+------------------------------------
+
+A clean clone of commit f1e1db0, which holds the fix of commit 06c1598 and the sign-off rows of commit cf1ac36, in the project's parent folder beside the locked limits, with ``build/`` empty, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 14:43 to 17:18 UTC on 27 December (9,263 s). All 20 steps passed, and every sign-off run compared the lock.
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS rebun_tlp_stepping2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   gate-sim base PASS: 14 runs (147 s)
+   gate-sim base PASS: 4 runs (110 s)
+   gate-sim eco PASS: 14 runs (160 s)
+   gate-sim eco PASS: 4 runs (128 s)
+   gate-sim fast PASS: 14 runs (168 s)
+   gate-sim fast PASS: 4 runs (108 s)
+   gate-sim compact PASS: 14 runs (126 s)
+   gate-sim compact PASS: 4 runs (96 s)
+   gate-sim metal PASS: 14 runs (124 s)
+   gate-sim metal PASS: 4 runs (91 s)
+   gate-sim stepping2 PASS: 14 runs (129 s)
+   gate-sim stepping2 PASS: 4 runs (97 s)
+   === parent-check passed in 178 s
+   === formal-survivors passed in 332 s
+   20 passed, 0 failed
+
+Every configuration caught every fault: 10 of 10 for the base, 14 of 14 for each ECO revision, 11 of 11 for the compact derivative, 12 of 12 for the metal revision and 13 of 13 for the stepping, whose two gate-level faults now ran on the files that ``make signoff`` writes first. The sign-off runs took 1,002 s (base), 1,142 s (1.0 GHz), 1,111 s (1.05 GHz), 919 s (compact), 1,537 s (metal) and 751 s (stepping). In the gate-level runs with extracted delays no violation was counted outside the listed synchronizer flops and the first edge, and the synchronizer counts at SS and FF were those of the runs above: base 58 and 31, 1.0 GHz 70 and 52, 1.05 GHz 70 and 55, compact 57 and 33, metal 52 and 31, stepping 79 and 35. The four all-unknown runs of every layout passed.
+
+After the run ``git status`` in the clone was clean, so the rows that ``--record`` writes in ``runs/signoff.csv`` came out as committed with commit cf1ac36 (the 1.0 GHz revision 57.4635 mW, the stepping 56.2671 mW in the workload), and the six final DEF files had the hashes of record r014.
+
+Release runs at commit f1e1db0
+------------------------------
+
+A second clean clone of commit f1e1db0 with an empty ``build/`` of its own built the six layouts (``THREADS=4``, 14:44 to 14:54 UTC), wrote every layout's gate-level SDF files and start state, and found the six final DEF hashes equal to record r014's. ``signoff run --release`` then ran on each configuration, one at a time, each with its own ``--out`` (``build/release_NAME``), beside the record run in the other clone, which ended after the last of them. After the last one ``git status`` in the clone was clean and the hashes unchanged.
+
+.. list-table:: Release runs at commit f1e1db0
+   :header-rows: 1
+
+   * - Configuration
+     - Time (UTC)
+     - Result
+   * - ``signoff/rebun_tlp.toml``
+     - 14:55 to 15:14
+     - SIGNOFF PASS, 30 passed (record 19 of 19 compared, faults 10 of 10), nothing open
+   * - ``signoff/rebun_tlp_eco.toml``
+     - 15:14 to 15:32
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 14 of 14), nothing open
+   * - ``signoff/rebun_tlp_fast.toml``
+     - 15:32 to 15:51
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 14 of 14), nothing open
+   * - ``signoff/rebun_tlp_compact.toml``
+     - 15:51 to 16:04
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 11 of 11), nothing open
+   * - ``signoff/rebun_tlp_compact_metal.toml``
+     - 16:04 to 16:32
+     - SIGNOFF PASS, 31 passed (record 19 of 19, faults 12 of 12), nothing open
+   * - ``signoff/rebun_tlp_stepping2.toml``
+     - 16:32 to 16:45
+     - SIGNOFF PASS, 30 passed (record 19 of 19, faults 13 of 13), nothing open
+
+.. code-block:: text
+
+   SIGNOFF PASS rebun_tlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_compact_metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rebun_tlp_stepping2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release runs compared the figures with the rows of ``runs/signoff.csv`` as committed at f1e1db0. The two clones' runs overlapped from 14:55 to 16:45 (load average up to 31 on 15 cores); no check timed out.
+
+Release 1.6
+-----------
+
+Release 1.6 is declared on the runs of commit f1e1db0: the clean-checkout run with ``--record`` passed all 20 steps with the gate-level runs from the random and the all-unknown start among every layout's own checks, the six release runs gave SIGNOFF PASS with nothing open, the six layouts have the DEF files of record r014, and ``tb/pending`` lists nothing. Its figures are those of the targets table in the README, from these runs.
