@@ -8,7 +8,7 @@ This page specifies what is seen at the ports and registers. The pipeline, memor
 Ports
 -----
 
-Every port is synchronous to the clock named in the table. ``clk_core`` runs at 960 MHz in the base release and the compact derivative, at 1.0 GHz in the timing-ECO revision and the second stepping, and at 1.05 GHz in the second timing-ECO revision. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``.
+Every port is synchronous to the clock named in the table. ``clk_core`` runs at 960 MHz in the base release and the compact derivative, at 1.0 GHz in the timing-ECO revision and the second stepping, and at 1.05 GHz in the second timing-ECO revision. ``clk_reg`` runs at 200 MHz at most and is asynchronous to ``clk_core``. It may stop between accesses, while ``reg_req`` and ``reg_ack`` are low, but not during the low time of either reset.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ Every port is synchronous to the clock named in the table. ``clk_core`` runs at 
      - out
      - 1
      - ``clk_core``
-     - Last beat of the last block of a frame
+     - Last beat of a block closed by the frame's last beat, an early frame start or clearing ``CONTROL.enable``
    * - ``reg_req``
      - in
      - 1
@@ -139,7 +139,7 @@ Every port is synchronous to the clock named in the table. ``clk_core`` runs at 
 Stream port
 -----------
 
-The stream port follows AXI4-Stream. A beat transfers on a rising edge of ``clk_core`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` comes from a flip-flop and does not depend on ``s_axis_tvalid``. The block takes one beat per cycle when the bank writes do not collide and the operand port is not held.
+The stream port follows AXI4-Stream. A beat transfers on a rising edge of ``clk_core`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` comes from a flip-flop and does not depend on ``s_axis_tvalid``. The block takes one beat per cycle when the bank writes do not collide and the operand port is not held. While ``CONTROL.enable`` is set, ``s_axis_tready`` is low only in the first two cycles after the write that sets it, in cycles that ``STALL_CYCLES`` counts and the five cycles after each run of them, and for one cycle after a frame start that closes an open block.
 
 A frame is an image of C channels (1, 2, 4, 8 or 16), W pixels wide and H pixels high, sent in one of three orders:
 
@@ -172,7 +172,7 @@ After reset and after ``CONTROL.enable`` is set, the block waits for a frame sta
 
 A frame start that arrives before the open frame's last beat ends that frame early and sets ``STATUS.frame_short``. If a block is open, it closes as if the frame had ended, with ``operand_frame_end`` on its last operand beat. If the frame's last block has just closed after its 128th beat, only the flag is set. The new frame then opens a new block before its first beat is placed.
 
-Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Beats already accepted are processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once ``CONTROL.enable`` is clear, every accepted beat has been written to the banks and no block is open. It reads 0 while ``CONTROL.enable`` is set. Beats after ``CONTROL.enable`` is set again are discarded until a frame start. Writing 1 to ``CONTROL.enable`` while it is set changes nothing.
+Clearing ``CONTROL.enable`` lowers ``s_axis_tready`` within two cycles. Every beat accepted before ``s_axis_tready`` falls is processed. If a block is open, it closes with ``operand_frame_end`` on its last operand beat, and the open frame is abandoned. ``STATUS.idle`` is set once ``CONTROL.enable`` is clear, every accepted beat has been written to the banks and no block is open. It is set at most 64 ``clk_core`` cycles after the later of the write that clears ``CONTROL.enable`` and the last accepted beat, unless an accepted beat waits for a row or a half that the reader has not taken. It reads 0 while ``CONTROL.enable`` is set. Beats after ``CONTROL.enable`` is set again are discarded until a frame start. Writing 1 to ``CONTROL.enable`` while it is set changes nothing.
 
 Quantization
 ------------
@@ -208,7 +208,7 @@ Stage t+1 takes its inputs from stage t's outputs through a fixed wiring. For t 
 Placement
 ~~~~~~~~~
 
-A tile block is 64 tile rows of 64 bytes. A 9-bit word address a selects tile row a >> 3 and word column a mod 8, and byte m of the word is byte 8 (a mod 8) + m of its tile row.
+A tile block is 64 tile rows of 64 bytes. A 9-bit word address a selects tile row a >> 3 and word column a mod 8, and byte m of the word is byte 8 (a mod 8) + m of its tile row. Word column c of tile row r is held in bank (c + r + (r >> 3)) mod 8, and two words collide when they fall in one bank.
 
 Each descriptor entry gives, for each output word k, a byte mask and a 9-bit word offset, and gives one 9-bit step for the entry. Output word k of a beat goes to the word address
 
@@ -229,12 +229,12 @@ Blocks are placed in the two halves of the banks alternately, and the first bloc
 
 ``operand_last`` is high on the second beat of row T. ``operand_frame_end`` is high on that beat too when the block was closed by the frame's last beat, by an early frame start or by clearing ``CONTROL.enable``. Blocks are sent in the order in which they closed.
 
-Each block's write to a bank row waits until the reader has taken that row of the block that the same half held before, so a block is never overwritten before it has been read. A block also places no word until the block before it in the same half has been handed to the reader. That handover takes place once that block has closed, every queued word of it has been written, and the reader has sent the block before it in the same half. A block whose reader is held by ``operand_ready`` stops the stream port once the writer reaches such a row or such a block.
+Each block's write to a bank row that the block before it in the same half wrote waits until the reader has taken that row, so a block is never overwritten before it has been read. The reader takes a row when it reads the row from the banks, at most six operand beats (three rows) ahead of the beats taken at the port. A block also places no word until the block before it in the same half has been handed to the reader. That handover takes place once that block has closed, every queued word of it has been written, and the reader has sent the block before it in the same half. A block whose reader is held by ``operand_ready`` stops the stream port once the writer reaches such a row or such a block.
 
 Operand port
 ------------
 
-``operand_valid``, ``operand_data``, ``operand_last`` and ``operand_frame_end`` come from flip-flops. A beat stays on the port, unchanged, until it is taken. ``operand_ready`` may be held low for any time. With ``operand_ready`` held high and the next block closed, the port sends one beat per cycle.
+``operand_valid``, ``operand_data``, ``operand_last`` and ``operand_frame_end`` come from flip-flops. A beat stays on the port, unchanged, until it is taken. ``operand_ready`` may be held low for any time. With ``operand_ready`` held high the port sends one beat per cycle, and starts the next block in the cycle after the last beat of the one before if the next block closed at least 24 ``clk_core`` cycles before that beat, not counting cycles that ``STALL_CYCLES`` counts.
 
 Register port
 -------------
@@ -276,7 +276,7 @@ At power-up both pins must be low together for their minimum times. The ``clk_re
 
 While ``rst_core_n`` holds the core in reset, ``s_axis_tready`` and ``operand_valid`` are low and no register access starts. Between the pin falling and the core entering reset, both ports keep working. A stream beat accepted in those cycles is lost with the rest of the pipeline, and an operand beat taken in them is a valid beat of its block. A register access whose acknowledge the core had already raised keeps that acknowledge, its read data and its error until the request falls, so it completes once with its own data. An access whose request reached the core during its reset is performed after the reset ends. A write performed just before a core reset is cleared by that reset if it targets a register that the reset clears.
 
-While ``rst_reg_n`` holds the register port in reset, ``reg_ack`` is low and requests are ignored. Its minimum in ``clk_core`` cycles lets the core see the request of an interrupted access fall before the port can take a new one. A shorter pulse with a fast ``clk_reg`` can pair a new request with the old acknowledge. An access in flight when ``rst_reg_n`` asserts has been performed once or not at all, and the initiator must repeat it. After ``rst_reg_n`` releases, a request raised in the first cycle is taken and completes normally once the core has finished the interrupted handshake.
+While ``rst_reg_n`` holds the register port in reset, ``reg_ack`` is low and requests are ignored. With ``clk_reg`` at 200 MHz or less, and so at most half the ``clk_core`` frequency, its minimum lets the core see the request of an interrupted access fall before the port can take a new one. An access in flight when ``rst_reg_n`` asserts has been performed once or not at all, and the initiator must repeat it. After ``rst_reg_n`` releases, a request raised in the first cycle is taken and completes normally once the core has finished the interrupted handshake. A request that is still high when the reset ends is taken in the same way.
 
 After a core reset ``CONTROL.enable`` is clear, so ``s_axis_tready`` stays low until software sets it, and beats are then discarded until a frame start. A register port reset alone leaves the stream and operand ports running. Tables keep their contents through both resets, and are undefined after power-up until written.
 
@@ -369,7 +369,7 @@ Addresses count 32-bit words. Bits not listed read as zero and are ignored on wr
      - none
      - e below E, w = 0 to 8, fields below
 
-Counters are 32 bits wide and wrap. channels_log2 values 5 to 7 act as 4, order 3 acts as interleaved, and patch_log2 0 acts as 1 and 6 or 7 as 5.
+Counters are 32 bits wide and wrap. channels_log2 values 5 to 7 act as 4, order 3 acts as interleaved, and patch_log2 0 acts as 1 and 6 or 7 as 5, and read back as written.
 
 .. list-table:: Descriptor entry words
    :header-rows: 1
@@ -437,12 +437,12 @@ Where requests meet
      - Queued words are written first, oldest first. Words of later beats never pass a queued word of the same bank, so writes to one address land in stream order.
    * - New words and a full queue
      - The beat waits and the stream port stops. Whether it waits depends only on the queue's contents at the start of the cycle.
-   * - A beat and an unread row of the previous block in the same half
+   * - A beat and a row that the previous block in the same half wrote, not yet taken by the reader
      - The beat waits, and none of its words is written or queued, until the reader has taken that row.
    * - A block's first beat and a half not yet handed to the reader
      - The beat waits, and none of its words is written or queued, until the half's previous block has been handed over.
    * - A read and a write to one half
-     - Never at one row. A row is written only after the reader has taken it, and read only after its block has closed and every queued word of the block has been written.
+     - Never at one row. A row that the half's previous block wrote is written only after the reader has taken it, and a row is read only after its block has closed and every queued word of the block has been written.
    * - Frame start and an open block
      - The open block closes first, marked as the frame's end, and the frame start beat opens a new block.
    * - Table or frame register write and ``CONTROL.enable`` or beats in flight
