@@ -144,7 +144,7 @@ Register port and clock crossings
 
 The ``clk_reg`` side captures ``reg_addr``, ``reg_write`` and ``reg_wdata`` in holding registers when it takes a request, and raises a request level. The level passes a two-flop synchronizer into ``clk_core``. The core side performs the access once, registers the read data and error, and raises an acknowledge level that passes a two-flop synchronizer back into ``clk_reg``, where ``reg_ack`` rises with the held answer. Each phase takes two to three cycles of the receiving clock.
 
-Only the two levels are synchronized. The request fields are stable from two ``clk_core`` edges before the synchronized request is seen until the request falls, and the answer is stable in the same way around the acknowledge. These multi-bit paths are therefore constrained as a maximum delay of one receiving period, with that reason written in the constraints, and are not timed as single-cycle paths.
+Only the two levels are synchronized. The request fields are stable from two ``clk_core`` edges before the synchronized request is seen until the request falls, and the answer is stable in the same way around the acknowledge. Every path between the clocks is therefore bounded to 1000 ps in both directions, with that reason written in the constraints, and is not timed as a single-cycle path. The bound is above the 952.4 ps period of the 1.05 GHz revision and a fifth of the ``clk_reg`` period, and is safe because the fields are held from two edges of the receiving clock before the synchronized level is seen.
 
 Table and frame register writes are taken only while ``CONTROL.enable`` is clear and ``STATUS.idle`` is set. The idle flag is registered from ``!enable``, the stream side's busy signal and the storage side's busy signal, so it cannot be seen while a beat is still on its way. The table and frame registers feed the datapath directly without resynchronization, because they change only while no beat is in flight.
 
@@ -177,11 +177,11 @@ The synchronized reset follows the pin by two to three cycles and lasts at least
      - 8 ``clk_core`` cycles and 4 ``clk_reg`` cycles
      - 5 ``clk_core`` cycles, so the reset net is timed as an ordinary single-cycle path from the synchronizer, and 1 ``clk_reg`` cycle
    * - ``rst_reg_n``
-     - 3 ``clk_reg`` cycles, and 3 ``clk_core`` cycles with a fast ``clk_reg``
+     - 3 ``clk_reg`` cycles, and 3 ``clk_core`` cycles for the core to see an interrupted request fall
      - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
      - 1 cycle of each clock
 
-A core reset alone does not need the register side to see it, because the core keeps a raised acknowledge through its reset and starts no new access until the reset ends. At power-up the request level of the register port is random until ``rst_reg_n`` has cleared it, three ``clk_reg`` edges after the pin falls. The core must still be in reset then, or a random request starts an access with random address and data, so the ``rst_core_n`` minimum includes four ``clk_reg`` cycles and both pins fall together at power-up. The ``rst_reg_n`` minimum includes four ``clk_core`` cycles so that, with a ``clk_reg`` faster than the core, the core sees the request of an interrupted access fall before the port can raise a new one.
+A core reset alone does not need the register side to see it, because the core keeps a raised acknowledge through its reset and starts no new access until the reset ends. At power-up the request level of the register port is random until ``rst_reg_n`` has cleared it, three ``clk_reg`` edges after the pin falls. The core must still be in reset then, or a random request starts an access with random address and data, so the ``rst_core_n`` minimum includes four ``clk_reg`` cycles and both pins fall together at power-up. The ``rst_reg_n`` minimum includes four ``clk_core`` cycles so that the core sees the request of an interrupted access fall before the port can raise a new one. It covers ``clk_reg`` at 200 MHz or less, and so at most half the ``clk_core`` frequency.
 
 Clock gating and scan
 ---------------------
