@@ -14,7 +14,7 @@ Testbench
    * - ``tb/rebun_tlp_tb.sv``
      - Top module: clocks, resets, stream source, operand sink, register port driver, port monitors, frame and block model, scoreboard and the runs
    * - ``tb/tlp_model.sv``
-     - Package ``tlp_model``: quantizer, permutation network, routing of a permutation onto the 144 switch settings, descriptor words, the reference patch programs, and the stall count of the write crossbar and conflict queue (the plan's bank mapping)
+     - Package ``tlp_model``: quantizer, permutation network, routing of a permutation onto the 144 switch settings, descriptor words, the reference patch programs, and the stall count of the write crossbar and conflict queue (the bank mapping of the interface specification)
    * - ``tb/bench_random.sv``
      - Package ``bench_random``: the testbench random source, sample values and random descriptor entries
    * - ``tb/bank_probe.sv``
@@ -271,8 +271,8 @@ The testbench takes these readings where the specification leaves a choice:
 Not covered
 -----------
 
-* Which bank and bank address a word is written to, and the order of writes inside the banks, are not part of the interface and are not checked. A beat that waits on an unread row is checked only through the data of the unread block, which it must not disturb.
-* The internal timing of the conflict queue is checked through the stream port stopping, the data, and ``STALL_CYCLES`` against an exact count on two frames of the ``conflicts`` run. The exact count is the reference model's (``stall_cycles`` in ``model/throughput.py``, ported as ``reference::crossbar_stalls`` in ``tb/tlp_model.sv``), which takes the bank mapping and the four-entry queue from the implementation plan, not from the interface specification. It holds only for beats that reach the banks back to back with nothing else holding them, so it is compared only on frames sent with ``s_axis_tvalid`` and ``operand_ready`` high into halves that the reader has emptied. ``model/check_model.py`` checks that the Python model gives the same counts (97 and 2) as the bench's port.
+* The bank address of a word and the order of writes inside the banks are not part of the interface and are not checked. The bank of a word, which the interface specification gives (section Placement), is not checked directly: it enters the checks only through the stream port stopping and the exact ``STALL_CYCLES`` count below. A beat that waits on an unread row is checked only through the data of the unread block, which it must not disturb.
+* The internal timing of the conflict queue is checked through the stream port stopping, the data, and ``STALL_CYCLES`` against an exact count on two frames of the ``conflicts`` run. The exact count is the reference model's (``stall_cycles`` in ``model/throughput.py``, ported as ``reference::crossbar_stalls`` in ``tb/tlp_model.sv``), which takes the bank mapping from the interface specification and the four-entry queue from the implementation plan. It holds only for beats that reach the banks back to back with nothing else holding them, so it is compared only on frames sent with ``s_axis_tvalid`` and ``operand_ready`` high into halves that the reader has emptied. ``model/check_model.py`` checks that the Python model gives the same counts (97 and 2) as the bench's port.
 * ``STALL_CYCLES`` is compared with an exact count only on those two frames. Elsewhere it is checked only for moving, or for not moving on conflict-free traffic.
 * Counter wrap at 32 bits is not reached.
 * Frames in patch order whose height is not a multiple of P, and frames with a zero width or height, are not sent. After revision 1 takes an enable with an empty ``GEOMETRY``, only beats without a frame start are offered, and these are discarded whatever ``GEOMETRY`` holds.
