@@ -273,6 +273,7 @@ Not covered
 
 * The bank address of a word and the order of writes inside the banks are not part of the interface and are not checked. The bank of a word, which the interface specification gives (section Placement), is not checked directly: it enters the checks only through the stream port stopping and the exact ``STALL_CYCLES`` count below. A beat that waits on an unread row is checked only through the data of the unread block, which it must not disturb.
 * The internal timing of the conflict queue is checked through the stream port stopping, the data, and ``STALL_CYCLES`` against an exact count on two frames of the ``conflicts`` run. The exact count is the reference model's (``stall_cycles`` in ``model/throughput.py``, ported as ``reference::crossbar_stalls`` in ``tb/tlp_model.sv``), which takes the bank mapping from the interface specification and the four-entry queue from the implementation plan. It holds only for beats that reach the banks back to back with nothing else holding them, so it is compared only on frames sent with ``s_axis_tvalid`` and ``operand_ready`` high into halves that the reader has emptied. ``model/check_model.py`` checks that the Python model gives the same counts (97 and 2) as the bench's port.
+* Six timing statements of the interface specification are not checked by the bench: the cycles in which ``s_axis_tready`` may be low while ``CONTROL.enable`` is set (checked only as never low on the conflict-free frame of the ``interleaved`` run), the 64-cycle bound on ``STATUS.idle``, the operand port's start of the next block without a gap (gaps are counted only inside closed blocks), the reader's lead of at most six operand beats, a request still high when ``rst_reg_n`` ends (the bench lowers its request when it sees the reset), and ``clk_reg`` stopping between accesses.
 * ``STALL_CYCLES`` is compared with an exact count only on those two frames. Elsewhere it is checked only for moving, or for not moving on conflict-free traffic.
 * Counter wrap at 32 bits is not reached.
 * Frames in patch order whose height is not a multiple of P, and frames with a zero width or height, are not sent. After revision 1 takes an enable with an empty ``GEOMETRY``, only beats without a frame start are offered, and these are discarded whatever ``GEOMETRY`` holds.
